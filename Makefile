@@ -28,6 +28,17 @@ $(LEVELS): %: %-place
 $(foreach level,$(LEVELS),$(addprefix $(level)-,$(TARGETS))): kit
 	@$(MAKE) --no-print-directory LEVEL=$(firstword $(subst -, ,$@)) stage-$(lastword $(subst -, ,$@))
 
+# The top is built on an abstract of the partition, from its routed database unless
+# PIPE_ABSTRACT_SOURCE names an earlier stage. The abstract is made in a make of its own
+# first, so that the top's stage hashes can read its content.
+export PIPE_ABSTRACT_SOURCE ?= 6_final
+PIPE_STAGE := $(if $(filter 6_final,$(PIPE_ABSTRACT_SOURCE)),route,place)
+$(addprefix celaeno_lpm-,$(TARGETS)): celaeno_lpm-abstract
+.PHONY: celaeno_lpm-abstract
+celaeno_lpm-abstract: kit
+	@$(MAKE) --no-print-directory lpm_pipe-$(PIPE_STAGE)
+	@$(MAKE) --no-print-directory LEVEL=celaeno_lpm stage-abstract
+
 # Run-time copies of the kit
 # ABC reads no compressed Liberty, and sign-off's power runs need the macros without their
 # own power, which the specification's per-macro figures replace.
@@ -58,7 +69,8 @@ bench: kit
 	signoff run signoff/lpm_pipe.toml --only design
 
 # Early sign-off: constraints and taps of the placed partition, constraints of the top
-early: lpm_pipe-place celaeno_lpm-synth
+early: lpm_pipe-place
+	@$(MAKE) --no-print-directory celaeno_lpm-synth PIPE_ABSTRACT_SOURCE=4_place
 	signoff run signoff/lpm_pipe.toml --early $(BUILD)/lpm_pipe/4_place.odb --out $(BUILD)/signoff_early_pipe
 	signoff run signoff/celaeno_lpm.toml --early $(BUILD)/celaeno_lpm/1_synth.v --out $(BUILD)/signoff_early_top
 
@@ -91,6 +103,9 @@ export HOLD_MARGIN_PS ?= 0
 export ROUTE_HOLD_MARGIN_PS ?= $(HOLD_MARGIN_PS)
 export MACRO_GDS ?=
 export BLACK_BOX_CELLS ?=
+CTS_TCL ?= flow/scripts/cts.tcl
+CTS_INPUTS ?=
+LEVEL_INPUTS ?=
 
 OUT := $(BUILD)/$(LEVEL)
 export OUT_DIR := $(OUT)
@@ -106,12 +121,12 @@ digest = $(shell { echo $(1); cat $(2); } | sha256sum | cut -c1-16)
 OPENROAD_COMMON := flow/scripts/open.tcl flow/scripts/supplies.tcl flow/asap7.mk flow/$(LEVEL).mk $(SDC_FLOW)
 HASH_synth := $(call digest,synth,$(VERILOG_FILES) flow/scripts/synth.tcl flow/asap7.mk flow/$(LEVEL).mk)
 HASH_floorplan := $(call digest,$(HASH_synth) $(THREADS),$(OPENROAD_COMMON) \
-  flow/scripts/floorplan.tcl flow/scripts/scan_replace.tcl flow/scripts/tapcell.tcl $(FLOORPLAN_PY))
+  flow/scripts/floorplan.tcl flow/scripts/scan_replace.tcl flow/scripts/tapcell.tcl $(FLOORPLAN_PY) $(LEVEL_INPUTS))
 HASH_pdn := $(call digest,$(HASH_floorplan),$(OPENROAD_COMMON) flow/scripts/pdn.tcl $(PDN_TCL) $(PDN_PINS_TCL))
 HASH_place := $(call digest,$(HASH_pdn),$(OPENROAD_COMMON) flow/scripts/place.tcl $(SCAN_STITCH_TCL) \
   flow/scripts/fanout_tree.tcl flow/scripts/report.tcl flow/scripts/image.tcl)
-HASH_cts := $(call digest,$(HASH_place),$(OPENROAD_COMMON) flow/scripts/cts.tcl flow/scripts/clock_tree.tcl \
-  flow/scripts/report.tcl)
+HASH_cts := $(call digest,$(HASH_place),$(OPENROAD_COMMON) $(CTS_TCL) flow/scripts/clock_tree.tcl \
+  flow/scripts/report.tcl $(CTS_INPUTS))
 HASH_wires := $(call digest,$(HASH_cts),$(OPENROAD_COMMON) flow/scripts/route.tcl flow/scripts/report.tcl)
 HASH_route := $(call digest,$(HASH_wires),$(OPENROAD_COMMON) flow/scripts/final.tcl flow/scripts/supplies.tcl \
   flow/scripts/clock_tree.tcl flow/scripts/report.tcl flow/scripts/stream.py flow/scripts/image.tcl)
@@ -166,7 +181,7 @@ $(STAMPS)/place: $(call stale,place,$(OUT)/4_place.odb) | $(STAMPS)/pdn
 
 $(STAMPS)/cts: $(call stale,cts,$(OUT)/5_cts.odb) | $(STAMPS)/place
 	@echo "$(LEVEL): clock tree"
-	$(call run,$(OPENROAD) flow/scripts/cts.tcl,5_cts)
+	$(call run,$(OPENROAD) $(CTS_TCL),5_cts)
 	@sed 's/^/  /' $(REPORTS_DIR)/5_cts_clock.txt $(REPORTS_DIR)/5_cts.txt
 	@echo $(HASH_cts) > $@
 
@@ -186,6 +201,10 @@ $(STAMPS)/route: $(call stale,route,$(OUT)/6_final.gds) | $(STAMPS)/wires
 	$(call run,IMAGE_DB=6_final.odb IMAGE_NAME=6_final.png IMAGE_ROUTED=1 IMAGE_WIDTH=600 QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/scripts/image.tcl,6_final_image)
 	@sed 's/^/  /' $(REPORTS_DIR)/6_final_clock.txt $(REPORTS_DIR)/6_final.txt
 	@echo $(HASH_route) > $@
+
+ifdef LEVEL_RULES
+include $(LEVEL_RULES)
+endif
 
 # Views for the level above
 # Each corner's timing model is written in a session of its own.

@@ -7,10 +7,11 @@ export SDC_FLOW := constraints/celaeno_lpm_flow.sdc
 export CLOCK_PERIOD_PS := 833
 
 # Partition abstract
-# The top places lpm_pipe from an abstract of the partition's latest database, so the
-# partition is built first. Each corner's timing model is written in a session of its own.
-PIPE_ABSTRACT_SOURCE ?= 4_place
+# The top places lpm_pipe from an abstract of the partition's database named by
+# PIPE_ABSTRACT_SOURCE. Each corner's timing model is written in a session of its own, and
+# a routed partition brings its parasitics and its clock tree.
 PIPE_DB := $(BUILD)/lpm_pipe/$(PIPE_ABSTRACT_SOURCE).odb
+PIPE_SPEF := $(if $(filter 6_final,$(PIPE_ABSTRACT_SOURCE)),$(BUILD)/lpm_pipe/6_final.spef)
 PIPE_ABSTRACT := $(BUILD)/celaeno_lpm/abstract
 PIPE_VIEWS := $(PIPE_ABSTRACT)/lpm_pipe.lef $(foreach corner,slow typical fast,$(PIPE_ABSTRACT)/lpm_pipe_$(corner).lib)
 export PIPE_MACRO_SLOW_LIBS := $(KIT_LIB_DIR)/fakeram_256x64.lib
@@ -20,17 +21,11 @@ export PIPE_MACRO_FAST_LIBS := $(KIT_LIB_DIR)/fakeram_256x64.lib
 # Sign-off also times the typical corner, which the flow itself never reads.
 export TYPICAL_LIBS := $(call liberty,TT)
 
-$(filter-out %_slow.lib,$(PIPE_VIEWS)): $(PIPE_ABSTRACT)/lpm_pipe_slow.lib
-$(PIPE_ABSTRACT)/lpm_pipe_slow.lib: $(PIPE_DB) flow/celaeno_lpm/abstract.tcl $(TYPICAL_LIBS)
-	@mkdir -p $(@D) $(BUILD)/celaeno_lpm/logs
-	@echo "celaeno_lpm: lpm_pipe abstract from $(PIPE_ABSTRACT_SOURCE)"
-	for corner in fast typical slow; do \
-	  ABSTRACT_CORNER=$$corner ABSTRACT_DB=$< ABSTRACT_DIR=$(@D) \
-	    $(OPENROAD) flow/celaeno_lpm/abstract.tcl > $(BUILD)/celaeno_lpm/logs/abstract_$$corner.log 2>&1; \
-	done
+# The abstract's rule follows the stage rules.
+LEVEL_RULES := flow/celaeno_lpm/abstract.mk
 
-# The stage hashes cover scripts and settings only, so the views are named here.
-$(addprefix $(BUILD)/celaeno_lpm/stamps/,synth floorplan pdn place): $(PIPE_VIEWS)
+# The floorplan and every later stage read the views' content.
+LEVEL_INPUTS := $(PIPE_VIEWS)
 
 # Macros
 # The partition's models are read in synthesis too, as black boxes. So is fakeram_256x64,
@@ -81,6 +76,27 @@ export MAX_ROUTING_LAYER := M7
 # Clock tree
 # The tree stage reads the clock port's name. ring_clk is the second clock.
 export CLOCK_PORT := core_clk
+export CLOCK_PORTS := core_clk ring_clk
+CTS_TCL := flow/celaeno_lpm/cts.tcl
+CTS_INPUTS := flow/celaeno_lpm/clock_branches.tcl
+export CLOCK_GATE_SINKS := 13
+export CLOCK_MACRO_LEVELS := 2
+export MIN_CLOCK_ROUTING_LAYER := M4
+
+# Partition branches
+# Each partition's pin is fed by a chain of buffers from the port, timed to arrive ahead of
+# the top's registers by the partition's own mean latency, read from its last report.
+# An abstract of an unrouted partition has no latency of its own.
+PIPE_CLOCK_REPORT := $(BUILD)/lpm_pipe/reports/6_final_clock.txt
+ifeq ($(PIPE_ABSTRACT_SOURCE),6_final)
+export PIPE_CLOCK_LATENCY_PS := $(foreach corner,slow fast,$(corner) $(shell sed -n \
+  's/^core_clk $(corner) registers:.* mean \([0-9.]*\) ps.*/\1/p' $(PIPE_CLOCK_REPORT)))
+endif
+export CLOCK_BRANCH_PORT := core_clk
+export CLOCK_BRANCH_BUFFER := BUFx12_ASAP7_75t_SL
+export CLOCK_DELAY_BUFFER := BUFx4_ASAP7_75t_L
+export CLOCK_BRANCH_STEP_UM := 100
+export CLOCK_BRANCH_TOLERANCE_PS := 8
 
 # Scan
 # The top's own chains are cut by clock domain after the first placement.
@@ -92,3 +108,16 @@ export SCAN_CHAINS := 10
 # and it is wide enough for the standard cells to show.
 export IMAGE_NO_GRID := 1
 IMAGE_PLACE_WIDTH := 1400
+
+# Repair after the tree and at global route
+# The partitions' own hold margin is thin, and flat timing reads hold inside a block a few
+# ps worse than its view does, so the top keeps the partition's margins.
+export SETUP_MARGIN_PS := 15
+export HOLD_MARGIN_PS := 5
+export ROUTE_HOLD_MARGIN_PS := 8
+
+# Routing and GDS
+# The partitions' layout goes into the top's GDS. The kit's SRAMs have no layout, so they
+# stay black boxes at both levels.
+export MACRO_GDS := $(BUILD)/lpm_pipe/6_final.gds
+export BLACK_BOX_CELLS := fakeram.*

@@ -20,7 +20,7 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 # A routed partition brings its SPEF and its built clock tree. A placed one has its wires
 # estimated, and a bare floorplan is timed without wires.
 set statuses [lmap inst [[ord::get_db_block] getInsts] {$inst getPlacementStatus}]
-if {[info exists ::env(ABSTRACT_SPEF)]} {
+if {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""} {
   read_spef $::env(ABSTRACT_SPEF)
   set_propagated_clock [all_clocks]
 } elseif {"PLACED" in $statuses} {
