@@ -65,7 +65,7 @@ model:
 
 # Testbench on the RTL
 bench: kit
-	signoff run signoff/celaeno_lpm.toml --only lock,design,bench,mutants -j 6
+	signoff run signoff/celaeno_lpm.toml --only lock,design,bench,mutants,coverage -j 6
 	signoff run signoff/lpm_pipe.toml --only design
 
 # Early sign-off: constraints and taps of the placed partition, constraints of the top

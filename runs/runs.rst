@@ -120,3 +120,13 @@ cells without macros. Each run has a record beside this table.
      - 0
      - 6,492, 962.2
      - :doc:`s2_pipe_signoff`
+   * - S3
+     - lpm_pipe
+     - sign-off
+     - +12.1
+     - 0
+     - +1.9 (FF)
+     - 0
+     - 0
+     - 6,492, 962.2
+     - :doc:`s3_pipe_signoff`
