@@ -53,7 +53,29 @@ set_propagated_clock [all_clocks]
 
 # Banks
 # Each bank's clock pin gets a buffer two levels above the leaves, as the partition's
-# macros do, so a bank is clocked slightly ahead of the capture flops that it feeds.
+# macros do, so a bank is clocked slightly ahead of the capture flops that it feeds. Only
+# leaves on the free tree count: a buffer that placement left below a clock gate would
+# lead up to the gate's enable.
+rename leaf_buffers all_leaf_buffers
+proc leaf_buffers {} {
+  set leaves {}
+  foreach leaf [all_leaf_buffers] {
+    set inst $leaf
+    while {1} {
+      set driver [[[buffer_input $inst] getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        lappend leaves $leaf
+        break
+      }
+      set cell [[sta::find_instance [[$driver getInst] getName]] liberty_cell]
+      if {![$cell is_buffer]} {
+        break
+      }
+      set inst [$driver getInst]
+    }
+  }
+  return $leaves
+}
 set count 0
 foreach iterm $bank_pins {
   buffer_from_tree [list $iterm] $::env(CLOCK_MACRO_BUFFER) $::env(CLOCK_MACRO_LEVELS) "clkbuf_bank_$count"
@@ -70,6 +92,16 @@ set target [expr {$registers - [dict get $::env(PIPE_CLOCK_LATENCY_PS) slow]}]
 utl::info FLW 20 [format "top registers %.1f ps, partition pins due at %.1f ps" $registers $target]
 build_branches $::env(CLOCK_BRANCH_PORT) $partition_pins $target
 detailed_placement
+
+# Every macro must now be clocked.
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+foreach iterm [concat $bank_pins $partition_pins] {
+  set vertex [lindex [[sta::find_pin [$iterm getName]] vertices] 0]
+  if {![dict exists [::clock_arrival::at_vertex $vertex rise] core_clk]} {
+    utl::error FLW 24 "[$iterm getName] is not clocked by core_clk"
+  }
+}
 
 # Port budgets follow the tree
 set ::clock_tree_built 1
