@@ -80,6 +80,24 @@ ci-check: lpm_pipe-place
 
 ci: bench early ci-check
 
+# Whole sign-off of both levels, then the project's own checks. This takes hours and
+# stays outside CI.
+.PHONY: signoff checks script-tests
+signoff: celaeno_lpm-route
+	signoff run signoff/lpm_pipe.toml -j 8
+	signoff run signoff/celaeno_lpm.toml -j 8
+	scripts/checks.sh
+
+checks:
+	scripts/checks.sh
+
+# Each of the project's checks must fail on a bad input.
+script-tests:
+	status=0; for test in tests/scripts/*.sh; do \
+	  if bash $$test > build/$$(basename $$test .sh)_test.log 2>&1; then echo "PASS $$test"; \
+	  else echo "FAIL $$test"; status=1; fi; \
+	done; exit $$status
+
 ifdef LEVEL
 include flow/$(LEVEL).mk
 

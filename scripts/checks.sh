@@ -1,0 +1,47 @@
+#!/bin/bash
+# The project's own checks on the built levels and their sign-off runs.
+# Usage: scripts/checks.sh [NAME ...]; exits 1 if any check misses or cannot run.
+set -u
+cd "$(dirname "$0")/.."
+out=build/checks
+mkdir -p "$out"
+top=build/signoff/celaeno_lpm
+pipe=build/signoff/lpm_pipe
+openroad="openroad -no_init -no_splash -exit -threads 4 -python"
+export FLAT_TOP_DIR=$top FLAT_PIPE_DIR=$pipe
+
+declare -A commands=(
+  [macro_power]="python3 scripts/macro_power.py $top $pipe"
+  [ir_drop_sum]="$openroad scripts/ir_sum.py $top $pipe build/celaeno_lpm/6_final.odb"
+  [virus_activity]="python3 scripts/virus_activity.py"
+  [layout_pipe]="$openroad scripts/layout_figures.py build/lpm_pipe/6_final.odb"
+  [layout_top]="$openroad scripts/layout_figures.py build/celaeno_lpm/6_final.odb"
+  [flat_timing]="scripts/flat_sta.sh flat_timing"
+  [flat_clock]="scripts/flat_sta.sh flat_clock"
+  [bist_active_paths]="scripts/flat_sta.sh bist_paths"
+  [scan_shift]="python3 scripts/scan_shift.py"
+  [gatesim_bist]="python3 scripts/gatesim_bist.py"
+)
+order=(macro_power ir_drop_sum virus_activity layout_pipe layout_top flat_timing flat_clock
+       bist_active_paths scan_shift gatesim_bist)
+[ $# -gt 0 ] && order=("$@")
+
+status=0
+for name in "${order[@]}"; do
+  if [ -z "${commands[$name]:-}" ]; then
+    echo "ERROR $name: no such check"
+    status=1
+    continue
+  fi
+  start=$SECONDS
+  ${commands[$name]} > "$out/$name.log" 2>&1
+  code=$?
+  case $code in
+    0) verdict=PASS ;;
+    1) verdict=FAIL; status=1 ;;
+    *) verdict=ERROR; status=1 ;;
+  esac
+  echo "$verdict $name ($((SECONDS - start)) s, $out/$name.log)"
+  grep -v '^\s*$' "$out/$name.log" | tail -n 12 | sed 's/^/    /'
+done
+exit $status
