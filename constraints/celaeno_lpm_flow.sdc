@@ -69,12 +69,12 @@ set_output_delay {*}$ring_outside -max 1600 [get_ports {ring_out_valid ring_out_
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # Scan ports
-# Chains 0 to 24 belong to core_clk and chain 25 to ring_clk. scan_en is held by case
+# Chains 0 to 25 belong to core_clk and chain 26 to ring_clk. scan_en is held by case
 # analysis in every sign-off mode and only switches between shift and capture, so the flow
 # gives it the whole cycle.
 set core_scan_inputs {}
 set core_scan_outputs {}
-for {set chain 0} {$chain < 25} {incr chain} {
+for {set chain 0} {$chain < 26} {incr chain} {
   lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
   lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
@@ -82,10 +82,10 @@ set_input_delay {*}$core_outside -max 375 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
 set_output_delay {*}$core_outside -max 375 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
-set_input_delay {*}$ring_outside -max 375 [get_ports {scan_in[25]}]
-set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[25]}]
-set_output_delay {*}$ring_outside -max 375 [get_ports {scan_out[25]}]
-set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[25]}]
+set_input_delay {*}$ring_outside -max 375 [get_ports {scan_in[26]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[26]}]
+set_output_delay {*}$ring_outside -max 375 [get_ports {scan_out[26]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[26]}]
 set_input_delay {*}$core_outside 0 [get_ports scan_en]
 
 # Resets

@@ -103,18 +103,18 @@ K is the pipe number, 0 to 3.
      - in
      - 
      - scan shift enable; held at 0 in functional operation
-   * - ``scan_in[25:0]``
+   * - ``scan_in[26:0]``
      - in
      - 
      - scan chain inputs; held at 0 in functional operation
-   * - ``scan_out[25:0]``
+   * - ``scan_out[26:0]``
      - out
      - 
      - scan chain outputs
 
 Scan chains 4K to 4K+3 belong to partition ``u_pipeK`` and run straight from
-the top ports to the partition's pins. Chains 16 to 24 are the top's own
-``core_clk`` chains and chain 25 is its ``ring_clk`` chain. The RTL drives
+the top ports to the partition's pins. Chains 16 to 25 are the top's own
+``core_clk`` chains and chain 26 is its ``ring_clk`` chain. The RTL drives
 ``scan_out`` low and the chains are stitched in the physical flow, so in
 functional operation ``scan_out`` shows the last flop of each chain and has
 no meaning.

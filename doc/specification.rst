@@ -315,8 +315,8 @@ Every flip-flop is a scan flop (``SDFH``) except the first stages of
 synchronizers and the reset synchronizers. Chains hold one clock domain each
 and at most 800 flops, so a load takes 8 us at 100 MHz. A partition has four
 chains on ``scan_in[3:0]``, which run straight to top ports. The top adds
-nine ``core_clk`` chains for its 6,944 core flops and one ``ring_clk``
-chain. The chains are stitched
+ten ``core_clk`` chains for its 7,218 core flops (nine would need 802 a
+chain) and one ``ring_clk`` chain. The chains are stitched
 by location in the physical flow. In ``shift`` mode both clocks run at
 100 MHz with ``scan_en`` held at 1.
 

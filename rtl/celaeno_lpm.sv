@@ -47,8 +47,8 @@ module celaeno_lpm (
   output logic [15:0] ring_out_data,
 
   input logic scan_en,
-  input logic [25:0] scan_in,
-  output logic [25:0] scan_out
+  input logic [26:0] scan_in,
+  output logic [26:0] scan_out
 );
 
   // Reset synchronizers
@@ -266,7 +266,7 @@ module celaeno_lpm (
   );
 
   // The top's own chains are stitched in the physical flow
-  assign scan_out[25:16] = '0;
+  assign scan_out[26:16] = '0;
 
   // Bucket banks, compare and crossbars
   logic bwr_valid;

@@ -46,9 +46,9 @@ module celaeno_lpm_tb;
   logic ring_out_valid;
   logic [15:0] ring_out_data;
   logic scan_en = 1'b0;
-  logic [25:0] scan_in = '0;
+  logic [26:0] scan_in = '0;
   // scan_out has no functional meaning: the RTL ties it low and the netlist's chains end there.
-  logic [25:0] scan_out;
+  logic [26:0] scan_out;
 
   celaeno_lpm dut (
     .core_clk(core_clk),

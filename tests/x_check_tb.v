@@ -18,7 +18,7 @@ module x_check_tb;
   wire [3:0] rsp_miss;
   wire ring_out_valid;
   wire [15:0] ring_out_data;
-  wire [25:0] scan_out;
+  wire [26:0] scan_out;
 
   always #0.4165 core_clk = ~core_clk;
 
@@ -69,7 +69,7 @@ module x_check_tb;
     .ring_out_valid(ring_out_valid),
     .ring_out_data(ring_out_data),
     .scan_en(1'b0),
-    .scan_in(26'd0),
+    .scan_in(27'd0),
     .scan_out(scan_out)
   );
 

@@ -3,6 +3,7 @@ import os
 import re
 import sys
 
+import odb
 from openroad import Design, Tech
 
 source, target = sys.argv[1], sys.argv[2]
@@ -82,6 +83,19 @@ for inst in [*pipes.values(), *banks.values()]:
     box = inst.getBBox()
     print(f"{inst.getName()} {inst.getOrient()} at ({box.xMin() / dbu:.3f}, {box.yMin() / dbu:.3f})")
 
+# Corners south of the partitions
+# The placer spread the south banks' capture flops over these corners, up to 80 um from
+# the bank pins, and their clock gates then lagged the tree by up to 100 ps. Cells are kept
+# out from under the partitions' width by soft blockages, which bind global placement
+# only, so the spine holds the bank logic. The channels' width stays open for the buffers
+# of the scan ports below the bank columns.
+core_box = block.getCoreArea()
+south_top = int(round(south_y * dbu))
+west_edge = int(round((west_x + pipe_width) * dbu))
+east_edge = int(round(east_x * dbu))
+for x_min, x_max in ((core_box.xMin(), west_edge), (east_edge, core_box.xMax())):
+    odb.dbBlockage_create(block, x_min, core_box.yMin(), x_max, south_top).setSoft()
+
 # Pipe ports
 # Each pK_ port lies on the die edge level with the partition pin that it feeds, so its
 # wire crosses only the strip and the port buffer there.
@@ -118,7 +132,7 @@ def chains(numbers):
 
 ring = (["ring_in_valid"] + [f"ring_in_data[{n}]" for n in range(16)] + ["ring_clk", "ring_rst_n", "ring_out_valid"]
         + [f"ring_out_data[{n}]" for n in range(16)])
-south = chains(range(8)) + ring + ["scan_en"] + chains(range(16, 26)) + chains(range(8, 16))
+south = chains(range(8)) + ring + ["scan_en"] + chains(range(16, 27)) + chains(range(8, 16))
 span_west = west_column
 span_east = east_column + bank_width
 pitch = (span_east - span_west) / len(south)

@@ -1,6 +1,6 @@
 # Top scan chains
 # Each clock domain gets chains of its own: the core_clk flops go to scan_in[16] to
-# scan_in[24] and the ring_clk flops to scan_in[25]. Chains 0 to 15 belong to the partitions
+# scan_in[25] and the ring_clk flops to scan_in[26]. Chains 0 to 15 belong to the partitions
 # and stay as the RTL connects them. Synchronizer first stages and both stages of the reset
 # synchronizers stay off the chains, so that scan never drives a crossing.
 set block [ord::get_db_block]
@@ -57,10 +57,13 @@ if {[dict keys $domains] ne {core_clk ring_clk}} {
   utl::error FLW 102 "scan flops on clocks other than core_clk and ring_clk: [dict keys $domains]"
 }
 
-set chains [dict create core_clk {16 17 18 19 20 21 22 23 24} ring_clk {25}]
+set chains [dict create core_clk {16 17 18 19 20 21 22 23 24 25} ring_clk {26}]
 dict for {clock numbers} $chains {
   set flops [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 [dict get $domains $clock]]]]
   set length [expr {([llength $flops] + [llength $numbers] - 1) / [llength $numbers]}]
+  if {$length > 800} {
+    utl::error FLW 104 "$clock needs chains of $length flops, over the 800 allowed"
+  }
   foreach chain $numbers {
     set members [lrange $flops 0 [expr {$length - 1}]]
     set flops [lrange $flops $length end]
