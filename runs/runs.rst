@@ -130,3 +130,23 @@ cells without macros. Each run has a record beside this table.
      - 0
      - 6,492, 962.2
      - :doc:`s3_pipe_signoff`
+   * - T4
+     - celaeno_lpm
+     - place
+     - +14.2
+     - 0
+     - +3.3 (FF)
+     - 
+     - 
+     - 26,209, 4,805
+     - :doc:`c2_top_cts`
+   * - C2
+     - celaeno_lpm
+     - cts
+     - -11.7
+     - -20.4
+     - +5.0 (FF)
+     - 
+     - 
+     - 29,165, 5,180
+     - :doc:`c2_top_cts`
