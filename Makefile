@@ -40,9 +40,10 @@ celaeno_lpm-abstract: kit
 	@$(MAKE) --no-print-directory LEVEL=celaeno_lpm stage-abstract
 
 # Run-time copies of the kit
-# ABC reads no compressed Liberty, and sign-off's power runs need the macros without their
+# ABC reads no compressed Liberty, the partition's typical timing model needs the typical
+# corner, and sign-off's power runs need the macros without their
 # own power, which the specification's per-macro figures replace.
-KIT_FILES := $(sort $(SLOW_LIBS) $(FAST_LIBS)) \
+KIT_FILES := $(sort $(SLOW_LIBS) $(FAST_LIBS) $(call liberty,TT)) \
   $(KIT_COPY)/fakeram_256x64_nopower.lib $(KIT_COPY)/fakeram7_256x256_nopower.lib
 
 kit: $(KIT_FILES)

@@ -350,6 +350,16 @@ pin. The slow-corner budget is split as follows.
 
 The top's own sinks are balanced to the partitions' mean arrival.
 
+As built, the top's registers and banks hang on a tree from the tree
+builder, with every clock gate split so that it drives at most 13 registers
+directly. Each partition pin has a branch of its own: a chain of BUFx12
+buffers at most 100 um apart from an entry buffer at the port, along the
+north strip, down the spine's centre and across to the spine's edge beside
+the pin, where the last buffer drives the pin over the bank column. A
+branch that would arrive early gets delay buffers at its start, so that the
+pin leads the top's registers by the partition's own mean latency (172 ps
+at the slow corner). Run C2 in ``runs/`` gives the figures.
+
 Floorplan
 ---------
 
