@@ -37,8 +37,9 @@ check or a sign-off check. A row whose test does not pass yet says so.
      - medium
      - Each pipe cycles A, ~A, B, ~B over rows r and ~r in banks k and k+4,
        which hold complementary words.
-     - ``virus``; activity check on bank address pins and capture registers
-       (open until the power run exists)
+     - ``virus``; ``scripts/virus_activity.py`` on that run (every read
+       toggles 8 of 8 address bits and 256 of 256 capture flops at all
+       eight banks, run K1)
    * - DR-3
      - The asynchronously asserted core reset was sampled by four partition
        flops on an untimed path, so one partition could reset a cycle before
@@ -49,7 +50,9 @@ check or a sign-off check. A row whose test does not pass yet says so.
        L1 write leaves one write-valid register.
      - ``core_reset`` (reset in each cycle around an L1 write, then the four
        copies compared through lookups); the netlist check that each reset
-       synchronizer drives only its own stage is open
+       synchronizer drives only its own stage is open, and
+       ``scripts/scan_shift.py`` found both reset synchronizers' second
+       stages on scan chains (``signoff/pending``)
    * - DR-4
      - A node reset in mid-packet took payload for a header, which could
        decode as CLEAR or BIST START. An unknown command or a full FIFO did
@@ -74,8 +77,8 @@ check or a sign-off check. A row whose test does not pass yet says so.
        it while the clock runs.
      - medium
      - ``func`` leaves the register free. ``bist`` holds it at 1.
-     - timing report from ``bist_active_q`` in ``func`` at both corners
-       (open until the first sign-off timing run)
+     - ``scripts/flat_sta.sh bist_paths`` (passes on the partition, 600
+       endpoints, none untimed; open at the top until its sign-off run)
    * - DR-7
      - The partitions filled the die to its edges, so the clock entry buffer
        and every top port's buffer would have stood over a hardened block.
@@ -84,32 +87,32 @@ check or a sign-off check. A row whose test does not pass yet says so.
        edges. The top grows to about 370 um.
      - the top's floorplan script stops when a top port lies over a
        partition (seen to fail on a bad input); sign-off electrical and
-       routing checks at the top (open until the top is routed)
+       routing checks at the top (open until the top's sign-off run)
    * - DR-8
      - With checkerboard bumps the top alone reaches about 2.0% at virus
        power, so a 1.6% share for the top failed while the sum met 2.4%.
      - high
      - Top 2.0%, partition 0.4%. Wide M8 and M9 straps, each bump fed over
        its pad, and a script holding the sum of the levels' drops to 2.4%.
-     - sign-off ``ir`` at each level and the summing script (open until the
-       first IR run)
+     - sign-off ``ir`` at each level (partition 0.222%, run S2) and
+       ``scripts/ir_sum.py`` (open until the top's IR run)
    * - DR-9
      - The specified macro power was added to the fakeram Liberty's own
        3.4 mW, counting 5.9 and 11.4 mW per macro.
      - medium
      - Power and IR use run-time Liberty copies with power zeroed, and the
        configuration adds the specified figures.
-     - a script that requires exactly 2.5 mW on every ``fakeram_256x64`` and
-       8 mW on every ``fakeram7_256x256`` in the power report (open until the
-       first power run)
+     - ``scripts/macro_power.py``, which requires exactly 2.5 mW on every
+       ``fakeram_256x64`` and 8 mW on every ``fakeram7_256x256`` (passes on
+       the partition's run S3; open at the top until its power run)
    * - DR-10
      - Sizing the partition at 53% from synthesis ends at 55 to 59% after
        scan, the tree and repair.
      - medium
      - Core = (macro area + 1.3 x synthesized cell area) / 0.53, with L1
        channels of about 10 um.
-     - ``scripts/check_floorplan.py`` on the placed partition; routed
-       utilization 52.8% (run P4)
+     - ``scripts/check_floorplan.py`` on the placed partition;
+       ``scripts/layout_figures.py`` on the routed one gives 52.9% (run S3)
    * - R-1
      - Bucket write 5 is lost to a core reset (or a full FIFO), and L1 write
        6, which points at that bucket, then executes. The status shows 6, so
@@ -134,8 +137,9 @@ check or a sign-off check. A row whose test does not pass yet says so.
      - high
      - Each partition gets a macro power at the top from its own virus power
        run, L1 macros included, and the macro power check covers it.
-     - sign-off ``ir`` at the top with ``macro_mw`` for ``lpm_pipe``, and the
-       macro power script (open until the first power run)
+     - sign-off ``ir`` at the top, which takes each partition at its own
+       run's power (24.373 mW, run S3), and ``scripts/macro_power.py`` (open
+       until the top's power run)
    * - R-4
      - A ring reset after 10 words of a bucket write left the first words in
        core-side staging, where the next packet completed them. A core reset
