@@ -9,46 +9,52 @@ first-level table in eight `fakeram_256x64` macros, and routes longer than
 match is returned to the pipe's reorder buffer. Tables are loaded through a
 16-bit register ring at 250 MHz.
 
-![Top-level floorplan](runs/celaeno_lpm_floorplan.png)
+![Top level, placed](runs/celaeno_lpm_place.png)
 
-The design is **not signed off**. Both levels are synthesized and placed on
-their floorplans at the 833 ps clock. The partition is also through its clock
-tree, routing and GDS, and its second whole sign-off run (S2) passes every
-check but `record`, whose figures have not been renewed with `--record`. The top has had no clock tree, routing or whole sign-off run
-yet. Open items stand in `signoff/pending`.
+The design is **not signed off**. The partition `lpm_pipe` is signed off:
+its whole run S3 says SIGNOFF PASS. The top has its clock trees (run C2) and
+is being routed; it has had no whole sign-off run yet, and the project's own
+flat checks have run only on the partition and on the placed top. Open
+items stand in `signoff/pending`.
 
 ## Targets and results
 
-Each figure names the run that made it: flow runs and sign-off runs are
-recorded in runs/ (P4 and T3 on commit 51f6200, S1 on commit 80a1860, S2 on commit dfa4332), and
-"bench", "mutants" and "coverage" are those checks of
-`signoff run signoff/celaeno_lpm.toml` on commit 98efbaf.
+Each figure names the run that made it. Flow and sign-off runs are recorded
+in runs/ (runs.rst has the table). S3 was run on commit ad92202 and C2 on commit 94a0605.
+"bench", "mutants" and "coverage" are those checks of `make ci` in a clean
+clone of commit 35c56d6.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Lookup rate, slowest pipe, half deep, one update per 1,000 cycles | at least 0.992 | 0.999 | bench `throughput` |
 | Deep latency without contention | at most 14 cycles | 13 | bench `latency` |
-| Setup, slow corner, 5% OCV, 25 ps uncertainty | no negative slack | partition signed off +12.1 ps; top placed -7.6 ps | S2, T3 |
-| Hold, fast corner | no negative slack | partition signed off +1.9 ps; top placed +6.8 ps | S2, T3 |
-| Partition utilization | 53% | 52.9% routed, without fill | S2 |
-| SLVT share | at most 28% of cells | 1.5% partition, 4.7% top | S2, T3 |
-| Channels | at most 12 um | 10.0 um partition, 10.8 um top | P2, T3 |
-| Clock insertion, flat | at most 595 ps | partition alone 186.2 ps; flat not measured | S2 |
-| Clock skew, flat | at most 100 ps | partition alone 22.8 ps; flat not measured | S2 |
-| Static IR drop, partition's share at virus power | at most 0.4% | 0.222% | S2 |
+| Setup, slow corner, 5% OCV, 25 ps uncertainty | no negative slack | partition +12.1 ps; top -11.7 ps after the tree (pipe request ports) | S3, C2 |
+| Hold, fast corner | no negative slack | partition +1.9 ps; top +5.0 ps after the tree | S3, C2 |
+| Partition utilization | 53% | 52.9% routed, without fill | S3 |
+| SLVT share | at most 28% of cells | 1.5% partition, 4.2% top after the tree | S3, C2 |
+| Channels | at most 12 um | 10.0 um partition, 10.8 um top | K1 (`layout_figures.py`) |
+| Clock insertion, flat | at most 595 ps | partition alone 186.2 ps; top registers 498.4 ps; flat not yet measured | S3, C2 |
+| Clock skew, flat | at most 100 ps | partition alone 22.8 ps; top registers 67.4 ps; flat not yet measured | S3, C2 |
+| Static IR drop, partition's share at virus power | at most 0.4% | 0.222% | S3 |
 | Static IR drop, top and the sum of levels | 2.0% top, 2.4% sum | not run | |
-| Routing | M1 to M6 in a partition, M7 at the top | partition routed on M1 to M6, 0 violations | P4 |
-| Cells | about 98,000 placed | 51,989 placed (4 x 6,492 + 26,021) | S2, T3 |
-| Mutants, coverage | 26 of 30, 14 of 20 control; 90% lines and branches | 26 of 30, 18 of 20; 100% lines, 99.65% branches | signoff `mutants`, `coverage` |
+| Routing | M1 to M6 in a partition, M7 at the top | partition routed on M1 to M6, 0 violations | S3 |
+| Scan chains | at most 800 flops, one domain | partition 4 x 312; top 10 x 722 or less on `core_clk`, 683 on `ring_clk` | K1 (`scan_shift.py`, placed top) |
+| Cells | about 98,000 placed | 55,133 after the top's tree (4 x 6,492 + 29,165) | S3, C2 |
+| Mutants, coverage | 26 of 30, 14 of 20 control; 90% lines and branches | 26 of 30, 18 of 20; 100% lines, 99.35% branches | signoff `mutants`, `coverage` |
 
 Cell counts at first synthesis, with `PIVOTS` = 6 (the largest allowed, and
-the nearest to the planned size): `lpm_pipe` 5,461 cells against 20,000
-planned, and the top's own logic 22,957 cells against 18,000. The partition
+the nearest to the planned size): `lpm_pipe` 5,437 cells against 20,000
+planned, and the top's own logic 23,126 cells against 18,000. The partition
 is small because its function is a port register, an L1 read select, a
 32-slot reorder buffer and a BIST engine beside eight macros. Nothing was
 added to reach a size.
 
-RTL freeze has not been declared.
+## RTL freeze
+
+The RTL was frozen at commit 94a0605. Its last change gave the top a tenth
+`core_clk` scan chain, because nine chains would have held 802 flops each.
+From here on, an RTL change needs a reason from a report, a review row or a
+failing test, named in its commit message.
 
 ## Using it
 
@@ -56,20 +62,47 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run signoff/celaeno_lpm.toml --only lock,design,bench,mutants`,
+It runs `signoff run signoff/celaeno_lpm.toml --only lock,design,bench,mutants,coverage`,
 the partition's flow through placement, the early sign-off of both levels
-and `scripts/check_floorplan.py` on the placed partition.
+and `scripts/check_floorplan.py` on the placed partition. It takes about 10
+minutes.
 
-Other targets: `make lpm_pipe-place`, `make celaeno_lpm-place` (and `-synth`,
-`-floorplan`, `-pdn`, `-cts`, `-route`), `make model` (Murphi and Python
-models, outside CI), `bash tests/x_check.sh` (four-state reset check in
-Icarus). Every stage writes under `build/` and reruns only when the content
-of its inputs changed.
+Other targets:
+
+| Target | What it does |
+|---|---|
+| `make lpm_pipe-route`, `make celaeno_lpm-route` | a level's flow through routing, fill and GDS (also `-synth`, `-floorplan`, `-pdn`, `-place`, `-cts`); the top first builds the partition and its abstract |
+| `make signoff` | both levels' flows, both whole sign-off runs and the project's own checks (several hours) |
+| `make checks` | the project's own checks on the sign-off runs (`scripts/checks.sh`) |
+| `make script-tests` | each own check on a bad input, which it must reject |
+| `make model` | the Murphi and Python models |
+| `bash tests/x_check.sh` | the four-state reset check in Icarus |
+
+Every stage writes under `build/` and reruns only when the content of its
+inputs changed.
 
 Tools: the machine's `signoff` command (the project's sign-off), Yosys with
-`read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3, and
-`rumur` from Debian for `make model`. The ASAP7 platform of
-OpenROAD-flow-scripts is used where it lies (`$FLOW_HOME`).
+`read_slang`, OpenROAD and OpenSTA (`sta`), Verilator, Icarus Verilog,
+KLayout, Python 3, and `rumur` from Debian for `make model`. The ASAP7
+platform of OpenROAD-flow-scripts is used where it lies (`$FLOW_HOME`).
+
+## Own checks
+
+`signoff` does not judge flat timing across the levels or a few targets of
+the specification, so the project holds them with its own scripts, each of
+which was seen to reject a bad input (run K1).
+
+| Check | Script | Target |
+|---|---|---|
+| Flat timing | `scripts/flat_sta.sh flat_timing` | setup and hold over both levels' final netlists with each copy's SPEF, every mode, SS and FF |
+| Flat clock | `scripts/flat_sta.sh flat_clock` | insertion at most 595 ps and skew at most 100 ps from `core_clk` to every register and macro clock pin |
+| BIST-active paths | `scripts/flat_sta.sh bist_paths` | every path from a BIST-active register timed in `func` |
+| IR sum | `scripts/ir_sum.py` | the top's drop at each partition's pins plus the partition's own, at most 2.4% |
+| Macro power | `scripts/macro_power.py` | each fakeram at exactly its specified power, each partition at its own run's |
+| Virus activity | `scripts/virus_activity.py` | every bank read toggles its address pins and capture flops |
+| Layout figures | `scripts/layout_figures.py` | partition utilization 53%, SLVT at most 28%, channels at most 12 um |
+| Scan shift | `scripts/scan_shift.py` | every chain of the final netlists shifts, at most 800 flops a chain |
+| Gate-level BIST | `scripts/gatesim_bist.py` | the bench's BIST run on the final netlists, all 40 macros |
 
 ## Repository
 
@@ -79,8 +112,9 @@ OpenROAD-flow-scripts is used where it lies (`$FLOW_HOME`).
 | `tb/` | the self-checking top-level testbench and macro models |
 | `model/` | Python reference and queue models, Murphi models |
 | `constraints/` | SDC by level and mode (`func`, `shift`, `bist`, and the flow's) |
-| `flow/` | Yosys and OpenROAD stages and the per-level floorplan and grid scripts |
+| `flow/` | Yosys and OpenROAD stages and the per-level floorplan, grid and clock scripts |
 | `signoff/` | sign-off configurations, the specification's limits, pending items |
+| `scripts/` | the project's own checks |
 | `doc/` | specification, interface, design review |
 | `runs/` | run table, run records and layout pictures |
-| `tests/` | the four-state check and test inputs |
+| `tests/` | the four-state check and the own checks' tests |
