@@ -1,6 +1,9 @@
 Runs
 ====
 
+The RTL was frozen at commit 94a0605, after run T4's stitch asked for a
+tenth ``core_clk`` scan chain. Runs from T4 on are on the frozen RTL.
+
 Every flow run that decided something, newest last. Timing is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on the fakeram views and 25 ps
 of setup uncertainty, with ideal clocks before the tree. Area is standard
