@@ -97,7 +97,7 @@ proc build_branches {port iterms target} {
 
   # One entry buffer at the port feeds every branch, so the port's load and the tree's
   # latency stay as they were measured.
-  set root [clock_net clkbranch_entry]
+  set root [clock_net clkbranch_entry_clk]
   place_buffer clkbranch_entry $::env(CLOCK_BRANCH_BUFFER) $port_x $strip_y \
     [[$block findBTerm $port] getNet] $root
 
@@ -111,7 +111,7 @@ proc build_branches {port iterms target} {
     set input $root
     set count 0
     foreach point [points_along $corners $step] {
-      set output [clock_net "clkbranch_${name}_$count"]
+      set output [clock_net "clkbranch_${name}_${count}_clk"]
       set inst [place_buffer "clkbranch_${name}_$count" $::env(CLOCK_BRANCH_BUFFER) {*}$point $input $output]
       if {$count == 0} {
         dict set starts $iterm $inst
@@ -139,7 +139,7 @@ proc build_branches {port iterms target} {
     foreach iterm $early {
       set first [dict get $starts $iterm]
       set input [[buffer_input $first] getNet]
-      set output [clock_net "clkbranch_pad_$pad"]
+      set output [clock_net "clkbranch_pad_${pad}_clk"]
       lassign [$first getLocation] x y
       set inst [place_buffer "clkbranch_pad_$pad" $::env(CLOCK_DELAY_BUFFER) $x [expr {$y - $dbu}] \
                   $input $output]

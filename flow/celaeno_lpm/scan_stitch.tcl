@@ -24,21 +24,37 @@ proc clock_port {net} {
 
 # Flops off the chains
 # A reset synchronizer's second stage carries the name of the top's wire, so it is found by
-# its first stage, whose output it takes.
+# its first stage, whose output it takes, often through an inverter that synthesis placed
+# between them.
 set excluded {}
 foreach inst [$block getInsts] {
   if {[string match *stage1_q* [$inst getName]]} {
     lappend excluded $inst
   }
 }
+proc flops_fed_by {net} {
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "D"} {
+      lappend flops $inst
+    } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend flops {*}[flops_fed_by [$output getNet]]
+        }
+      }
+    }
+  }
+  return $flops
+}
 foreach port {core_rst_n ring_rst_n} {
   foreach first [[[$block findBTerm $port] getNet] getITerms] {
     lappend excluded [$first getInst]
-    foreach second [[[[$first getInst] findITerm QN] getNet] getITerms] {
-      if {[[$second getMTerm] getName] eq "D"} {
-        lappend excluded [$second getInst]
-      }
-    }
+    lappend excluded {*}[flops_fed_by [[[$first getInst] findITerm QN] getNet]]
   }
 }
 
