@@ -50,9 +50,9 @@ lib = { slow = "build/celaeno_lpm/abstract/lpm_pipe_slow.lib", typical = "build/
 # Clock crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.u_command_fifo.write_gray_q*", "u_ring.u_command_fifo.read_gray_q*",
-        "u_ring.u_response_fifo.write_gray_q*", "u_ring.u_response_fifo.read_gray_q*"]
-reason = "Gray pointers of the ring FIFOs, each into a two-flop synchronizer"
+from = ["u_ring.u_command_fifo.u_write_pointer_sync.d[*]_reg", "u_ring.u_command_fifo.read_gray_q*",
+        "u_ring.u_response_fifo.u_write_pointer_sync.d[*]_reg", "u_ring.u_response_fifo.read_gray_q*"]
+reason = "Gray pointers of the ring FIFOs, each into a two-flop synchronizer; synthesis names the write pointers' Gray registers after the synchronizer's input"
 
 [[crossing]]
 scheme = "synchroniser"
