@@ -153,3 +153,23 @@ cells without macros. Each run has a record beside this table.
      - 
      - 29,165, 5,180
      - :doc:`c2_top_cts`
+   * - R1
+     - celaeno_lpm
+     - route
+     - -59.2
+     - -417.1
+     - -60.2 (FF)
+     - 0
+     - 6
+     - 30,465, 5,281
+     - :doc:`r1_top_route`
+   * - S4
+     - celaeno_lpm
+     - sign-off
+     - -46.3
+     - -210.1
+     - -4.8 (FF)
+     - 0
+     - 6
+     - 30,465, 5,281
+     - :doc:`s4_top_signoff`

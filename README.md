@@ -9,37 +9,45 @@ first-level table in eight `fakeram_256x64` macros, and routes longer than
 match is returned to the pipe's reorder buffer. Tables are loaded through a
 16-bit register ring at 250 MHz.
 
-![Top level, placed](runs/celaeno_lpm_place.png)
+![Top level, routed (run R1)](runs/celaeno_lpm_route.png)
 
-The design is **not signed off**. The partition `lpm_pipe` is signed off:
-its whole run S3 says SIGNOFF PASS. The top has its clock trees (run C2) and
-is being routed; it has had no whole sign-off run yet, and the project's own
-flat checks have run only on the partition and on the placed top. Open
-items stand in `signoff/pending`.
+The design is **not signed off**. The partition `lpm_pipe` is: its whole
+run S3 says SIGNOFF PASS. The top is routed with its GDS (run R1), and its
+first whole sign-off run (S4) has failed, and its DRC check is recorded in runs/s4_top_signoff.rst. Its misses are a 46 ps
+setup miss on the BIST-active register's path to bank 0, 5 ps hold misses on
+five scan paths into bank 1's capture chain, clock and scan-enable slew at
+the banks' capture gates, and six routing violations where the banks abut.
+Flat timing over both levels agrees with sign-off, and flat insertion, skew
+and the IR sum meet their limits. Every open item stands in
+`signoff/pending` with its figure and cause.
 
 ## Targets and results
 
 Each figure names the run that made it. Flow and sign-off runs are recorded
-in runs/ (runs.rst has the table). S3 was run on commit ad92202 and C2 on commit 94a0605.
-"bench", "mutants" and "coverage" are those checks of `make ci` in a clean
-clone of commit 35c56d6.
+in runs/ (runs.rst has the table). S3 ran on commit ad92202, the top's
+runs C2 and R1 on commit 94a0605 and S4 with the configuration of commit
+d55d813. The own checks ran on S4's netlist and parasitics. "bench",
+"mutants" and "coverage" are those checks of `make ci` in a clean clone of
+commit 35c56d6.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Lookup rate, slowest pipe, half deep, one update per 1,000 cycles | at least 0.992 | 0.999 | bench `throughput` |
 | Deep latency without contention | at most 14 cycles | 13 | bench `latency` |
-| Setup, slow corner, 5% OCV, 25 ps uncertainty | no negative slack | partition +12.1 ps; top -11.7 ps after the tree (pipe request ports) | S3, C2 |
-| Hold, fast corner | no negative slack | partition +1.9 ps; top +5.0 ps after the tree | S3, C2 |
-| Partition utilization | 53% | 52.9% routed, without fill | S3 |
-| SLVT share | at most 28% of cells | 1.5% partition, 4.2% top after the tree | S3, C2 |
-| Channels | at most 12 um | 10.0 um partition, 10.8 um top | K1 (`layout_figures.py`) |
-| Clock insertion, flat | at most 595 ps | partition alone 186.2 ps; top registers 498.4 ps; flat not yet measured | S3, C2 |
-| Clock skew, flat | at most 100 ps | partition alone 22.8 ps; top registers 67.4 ps; flat not yet measured | S3, C2 |
-| Static IR drop, partition's share at virus power | at most 0.4% | 0.222% | S3 |
-| Static IR drop, top and the sum of levels | 2.0% top, 2.4% sum | not run | |
-| Routing | M1 to M6 in a partition, M7 at the top | partition routed on M1 to M6, 0 violations | S3 |
-| Scan chains | at most 800 flops, one domain | partition 4 x 312; top 10 x 722 or less on `core_clk`, 683 on `ring_clk` | K1 (`scan_shift.py`, placed top) |
-| Cells | about 98,000 placed | 55,133 after the top's tree (4 x 6,492 + 29,165) | S3, C2 |
+| Setup, slow corner, 5% OCV, 25 ps uncertainty | no negative slack | partition +12.1 ps; top -46.3 ps (14 endpoints, BIST-active register to bank 0); flat between levels +27.2 ps, inside partitions +97.4 ps | S3, S4 |
+| Hold, fast corner | no negative slack | partition +1.9 ps; top -4.8 ps (5 scan endpoints); flat inside partitions +3.7 ps, between levels +7.7 ps | S3, S4 |
+| Clock insertion, flat | at most 595 ps | 433.7 ps SS, 287.3 ps FF | S4 (`flat_clock`) |
+| Clock skew, flat | at most 100 ps | 75.3 ps SS, 56.3 ps FF | S4 (`flat_clock`) |
+| Partition utilization | 53% | 52.9% routed, without fill | S3 (`layout_figures.py`) |
+| SLVT share | at most 28% of cells | 1.5% partition, 4.4% top | S3, R1 (`layout_figures.py`) |
+| Channels | at most 12 um | 10.0 um partition, 10.8 um top | S3, R1 (`layout_figures.py`) |
+| Static IR drop, partition at virus power | at most 0.4% | 0.222% | S2 |
+| Static IR drop, top at virus power | at most 2.0% | 1.19% on VDD and on VSS | S4 |
+| IR sum of both levels at virus power | at most 2.4% (3% at 1.25x) | 1.107% at worst (`u_pipe2`, VDD), 1.384% at 1.25x | S4 (`ir_sum.py`) |
+| Routing | M1 to M6 in a partition, M7 at the top | partition 0 violations; top on M2 to M7, 6 violations | S3, R1 |
+| Scan | at most 800 flops a chain, one domain | 27 chains shift on the final netlists, longest 722 flops | S4 (`scan_shift.py`) |
+| BIST on the final netlists | all 40 macros | March C- on 32 L1 macros and 8 banks, bench passes | S4 (`gatesim_bist.py`) |
+| Cells | about 98,000 placed | 56,433 (4 x 6,492 + 30,465) | S3, R1 |
 | Mutants, coverage | 26 of 30, 14 of 20 control; 90% lines and branches | 26 of 30, 18 of 20; 100% lines, 99.35% branches | signoff `mutants`, `coverage` |
 
 Cell counts at first synthesis, with `PIVOTS` = 6 (the largest allowed, and
