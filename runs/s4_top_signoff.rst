@@ -7,7 +7,10 @@ its ``levels`` reference, followed by the project's own checks
 (``scripts/checks.sh``) on its netlist and parasitics. The configuration was
 that of commit d55d813.
 
-The run failed; its DRC check is given in the table once it ends.
+The run took 59 minutes and failed::
+
+    SIGNOFF FAIL celaeno_lpm (not signed off): 23 passed; failed: crossings, routing, slack, clocks, electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
+    power_mw=185.95 setup_slack_ns=-0.046318 hold_slack_ns=-0.004755 timed_endpoints=57557 synth_cells=23114
 
 .. list-table::
    :header-rows: 1
@@ -40,6 +43,18 @@ The run failed; its DRC check is given in the table once it ends.
    * - ir
      - pass
      - 1.19% on VDD (8.32 mV) and VSS (8.36 mV) against 2.0%
+   * - drc
+     - pass
+     - 245 of the die's 1,225 windows, the banks as black boxes
+   * - routing
+     - fail
+     - the 6 M4 spacing violations of R1, at the abutted banks
+   * - levels
+     - fail
+     - S3 predates the scan port change of commit 94a0605 in the top's RTL, which the partition's bench reads
+   * - record
+     - fail
+     - ``runs/signoff.csv`` has no row of the top yet
 
 The project's own checks on S4 (``scripts/checks.sh``, logs in
 ``build/checks``):
@@ -61,6 +76,9 @@ The project's own checks on S4 (``scripts/checks.sh``, logs in
    * - ``bist_active_paths``
      - fail
      - five registers found, none untimed, -46.3 ps on the path above
+   * - ``macro_power``
+     - pass
+     - every bank at 8.0000 mW, every partition at its run's 24.3731 mW
    * - ``ir_drop_sum``
      - pass
      - 1.107% at worst (``u_pipe2``, VDD), 1.384% at 1.25 times

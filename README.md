@@ -13,10 +13,10 @@ match is returned to the pipe's reorder buffer. Tables are loaded through a
 
 The design is **not signed off**. The partition `lpm_pipe` is: its whole
 run S3 says SIGNOFF PASS. The top is routed with its GDS (run R1), and its
-first whole sign-off run (S4) has failed, and its DRC check is recorded in runs/s4_top_signoff.rst. Its misses are a 46 ps
+first whole sign-off run (S4) says SIGNOFF FAIL, with 23 checks passed (DRC, LVS and IR among them). Its misses are a 46 ps
 setup miss on the BIST-active register's path to bank 0, 5 ps hold misses on
 five scan paths into bank 1's capture chain, clock and scan-enable slew at
-the banks' capture gates, and six routing violations where the banks abut.
+the banks' capture gates, six routing violations where the banks abut, names in the crossing list that synthesis changed (fixed since), and the partition's run S3, which must be run again on the frozen RTL.
 Flat timing over both levels agrees with sign-off, and flat insertion, skew
 and the IR sum meet their limits. Every open item stands in
 `signoff/pending` with its figure and cause.
@@ -45,6 +45,8 @@ commit 35c56d6.
 | Static IR drop, top at virus power | at most 2.0% | 1.19% on VDD and on VSS | S4 |
 | IR sum of both levels at virus power | at most 2.4% (3% at 1.25x) | 1.107% at worst (`u_pipe2`, VDD), 1.384% at 1.25x | S4 (`ir_sum.py`) |
 | Routing | M1 to M6 in a partition, M7 at the top | partition 0 violations; top on M2 to M7, 6 violations | S3, R1 |
+| DRC, LVS | clean | both pass at both levels | S3, S4 |
+| Macro power | 2.5 and 8 mW per fakeram, each partition at its own power | met at both levels | S3, S4 (`macro_power.py`) |
 | Scan | at most 800 flops a chain, one domain | 27 chains shift on the final netlists, longest 722 flops | S4 (`scan_shift.py`) |
 | BIST on the final netlists | all 40 macros | March C- on 32 L1 macros and 8 banks, bench passes | S4 (`gatesim_bist.py`) |
 | Cells | about 98,000 placed | 56,433 (4 x 6,492 + 30,465) | S3, R1 |
