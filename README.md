@@ -11,12 +11,13 @@ match is returned to the pipe's reorder buffer. Tables are loaded through a
 
 ![Top level, routed (run R1)](runs/celaeno_lpm_route.png)
 
-The design is **not signed off**. The partition `lpm_pipe` is: its whole
-run S3 says SIGNOFF PASS. The top is routed with its GDS (run R1), and its
+The design is **not signed off**. The partition's whole run S3 said
+SIGNOFF PASS, but its bench reads the top's RTL, whose scan ports changed
+after it, so S3 must be run again on the frozen RTL. The top is routed with its GDS (run R1), and its
 first whole sign-off run (S4) says SIGNOFF FAIL, with 23 checks passed (DRC, LVS and IR among them). Its misses are a 46 ps
 setup miss on the BIST-active register's path to bank 0, 5 ps hold misses on
 five scan paths into bank 1's capture chain, clock and scan-enable slew at
-the banks' capture gates, six routing violations where the banks abut, names in the crossing list that synthesis changed (fixed since), and the partition's run S3, which must be run again on the frozen RTL.
+the banks' capture gates, six routing violations where the banks abut, and names in the crossing list that synthesis changed (fixed since).
 Flat timing over both levels agrees with sign-off, and flat insertion, skew
 and the IR sum meet their limits. Every open item stands in
 `signoff/pending` with its figure and cause.
