@@ -77,8 +77,9 @@ check or a sign-off check. A row whose test does not pass yet says so.
        it while the clock runs.
      - medium
      - ``func`` leaves the register free. ``bist`` holds it at 1.
-     - ``scripts/flat_sta.sh bist_paths`` (passes on the partition, 600
-       endpoints, none untimed; open at the top until its sign-off run)
+     - ``scripts/flat_sta.sh bist_paths``: every path from the five
+       BIST-active registers is timed (run S4), but the one to bank 0 misses
+       setup by 46.3 ps at SS, so the row stays open
    * - DR-7
      - The partitions filled the die to its edges, so the clock entry buffer
        and every top port's buffer would have stood over a hardened block.
@@ -87,15 +88,16 @@ check or a sign-off check. A row whose test does not pass yet says so.
        edges. The top grows to about 370 um.
      - the top's floorplan script stops when a top port lies over a
        partition (seen to fail on a bad input); sign-off electrical and
-       routing checks at the top (open until the top's sign-off run)
+       routing checks at the top (run S4: open, for the slew at the split
+       capture gates and the spacing at the abutted banks)
    * - DR-8
      - With checkerboard bumps the top alone reaches about 2.0% at virus
        power, so a 1.6% share for the top failed while the sum met 2.4%.
      - high
      - Top 2.0%, partition 0.4%. Wide M8 and M9 straps, each bump fed over
        its pad, and a script holding the sum of the levels' drops to 2.4%.
-     - sign-off ``ir`` at each level (partition 0.222%, run S2) and
-       ``scripts/ir_sum.py`` (open until the top's IR run)
+     - sign-off ``ir`` at each level (partition 0.222%, run S2; top 1.19%,
+       run S4) and ``scripts/ir_sum.py`` (1.107% at worst, run S4)
    * - DR-9
      - The specified macro power was added to the fakeram Liberty's own
        3.4 mW, counting 5.9 and 11.4 mW per macro.
@@ -104,7 +106,7 @@ check or a sign-off check. A row whose test does not pass yet says so.
        configuration adds the specified figures.
      - ``scripts/macro_power.py``, which requires exactly 2.5 mW on every
        ``fakeram_256x64`` and 8 mW on every ``fakeram7_256x256`` (passes on
-       the partition's run S3; open at the top until its power run)
+       the partition's run S3 and the top's run S4)
    * - DR-10
      - Sizing the partition at 53% from synthesis ends at 55 to 59% after
        scan, the tree and repair.
@@ -138,8 +140,8 @@ check or a sign-off check. A row whose test does not pass yet says so.
      - Each partition gets a macro power at the top from its own virus power
        run, L1 macros included, and the macro power check covers it.
      - sign-off ``ir`` at the top, which takes each partition at its own
-       run's power (24.373 mW, run S3), and ``scripts/macro_power.py`` (open
-       until the top's power run)
+       run's power (24.373 mW, run S3), and ``scripts/macro_power.py``, which
+       finds each copy at that figure (run S4)
    * - R-4
      - A ring reset after 10 words of a bucket write left the first words in
        core-side staging, where the next packet completed them. A core reset
