@@ -63,3 +63,7 @@ min = 0.992
 [[goal]]
 figure = "bench_deep_latency_cycles"   # acceptance to rsp_valid, deep lookup without contention
 max = 14
+
+[[goal]]
+figure = "die_area_um2"        # square outline from the stack of four banks with gaps, the north strip and margin
+max = 123000

@@ -1,7 +1,7 @@
 # Celaeno-LPM pipe partition: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 40000                  # twice the planned 20,000 of one partition
+cells = 12000                  # twice the planned 6,000 of one partition, as corrected at first synthesis (PIVOTS 6)
 
 [limits]
 ir_drop_pct = 0.4              # the partition's share of 3% at 1.25x virus power (2.4% at 1x; top 2.0%)
@@ -24,3 +24,8 @@ uncertainty_ns = [0.008, 0.025]
 
 [power]
 macro_mw.fakeram_256x64 = 2.5  # the specification's per-macro power for IR; replaces the Liberty's own
+
+[[goal]]
+figure = "die_area_um2"        # outline at 53% utilization: eight macros and the cells over 0.53, within 2%
+min = 12230
+max = 12730
