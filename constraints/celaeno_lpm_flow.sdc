@@ -32,9 +32,12 @@ if {$sdc_mode eq "shift"} {
 # BIST mode times the bank engine with its BIST-active register set. Synthesis names the
 # register of u_control.u_bist.bist_active_q after the top's wire bist_active. The flop
 # keeps the register's value on QN where the cell has no Q, so QN is then held low.
+# Each bank's copy of the register (spine_bist_copy) is held the same way.
 if {$sdc_mode eq "bist"} {
-  set bist_active [get_pins -of_objects [get_cells bist_active_reg] -filter "direction == output"]
-  set_case_analysis [expr {[get_property $bist_active lib_pin_name] eq "QN" ? 0 : 1}] $bist_active
+  foreach register [get_cells {bist_active_reg u_spine.g_bank*.u_bank.*bist_active*_reg}] {
+    set pin [get_pins -of_objects $register -filter "direction == output"]
+    set_case_analysis [expr {[get_property $pin lib_pin_name] eq "QN" ? 0 : 1}] $pin
+  }
 }
 
 # Derates

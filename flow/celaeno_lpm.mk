@@ -53,9 +53,10 @@ export TOP_CHANNEL_UM := 10.8
 export FLOORPLAN_PY := flow/celaeno_lpm/floorplan.py
 
 # Synthesis
-# The fan-out stages of the table writes and control, and the core reset's stages, are
-# one register per destination, placed near it. Synthesis would merge them as equal.
-export SYNTH_KEEP := ctl_fanout/t:$$dff celaeno_lpm/t:$$dff
+# The fan-out stages of the table writes and control, the core reset's stages and the
+# banks' copies of the BIST-active register are one register per destination, placed
+# near it. Synthesis would merge them as equal.
+export SYNTH_KEEP := ctl_fanout/t:$$dff celaeno_lpm/t:$$dff spine_bist_copy/t:$$dff
 
 # Power grid
 # Bumps at a 50 um pitch, each with a 16 um pad over two M9 straps of its net.

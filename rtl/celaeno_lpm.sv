@@ -274,6 +274,7 @@ module celaeno_lpm (
   logic [10:0] bwr_bucket;
   logic [255:0] bwr_data;
   logic bist_active;
+  logic bist_active_next;
   logic bist_ce;
   logic bist_we;
   logic [7:0] bist_addr;
@@ -301,6 +302,7 @@ module celaeno_lpm (
     .bwr_bucket(bwr_bucket),
     .bwr_data(bwr_data),
     .bist_active(bist_active),
+    .bist_active_next(bist_active_next),
     .bist_ce(bist_ce),
     .bist_we(bist_we),
     .bist_addr(bist_addr),
@@ -389,6 +391,7 @@ module celaeno_lpm (
     .bwr_data(bwr_data),
     .spine_idle(spine_idle),
     .bist_active(bist_active),
+    .bist_active_next(bist_active_next),
     .bist_ce(bist_ce),
     .bist_we(bist_we),
     .bist_addr(bist_addr),

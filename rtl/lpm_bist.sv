@@ -10,6 +10,7 @@ module lpm_bist #(
   input logic rst_n,
   input logic start,
   output logic active,
+  output logic active_next,     // the BIST-active register's next value, for its copies
   output logic done,
   output logic fail,
   output logic [2:0] fail_macro,
@@ -162,6 +163,7 @@ module lpm_bist #(
   end
 
   assign active = bist_active_q;
+  assign active_next = start || (bist_active_q && !run_end);
   assign done = done_q;
   assign fail = fail_q;
   assign fail_macro = fail_macro_q;

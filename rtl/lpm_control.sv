@@ -38,6 +38,7 @@ module lpm_control (
   input logic spine_idle,
 
   output logic bist_active,
+  output logic bist_active_next,
   output logic bist_ce,
   output logic bist_we,
   output logic [7:0] bist_addr,
@@ -165,6 +166,7 @@ module lpm_control (
     .rst_n(rst_n),
     .start(bist_start),
     .active(bist_active),
+    .active_next(bist_active_next),
     .done(bist_done[4]),
     .fail(bist_fail[4]),
     .fail_macro(bist_macro[4]),

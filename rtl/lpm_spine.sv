@@ -32,6 +32,7 @@ module lpm_spine
 
   // top BIST engine
   input  logic             bist_active,
+  input  logic             bist_active_next, // for the banks' copies of the BIST-active register
   input  logic             bist_ce,
   input  logic             bist_we,
   input  logic [7:0]       bist_addr,
@@ -56,9 +57,9 @@ module lpm_spine
   logic [BANKS-1:0][3:0] bank_grant;
   logic [BANKS-1:0][11:0] bank_hop;
   logic [BANKS-1:0] bank_miss;
+  logic [BANKS-1:0] bank_bist_active;
   logic write_clk;
   logic [BUCKET_BITS-1:0] write_data;
-  logic [BUCKET_BITS-1:0] bank_write_data;
   logic [3:0] rsp_busy;
 
   // Request FIFOs
@@ -102,8 +103,6 @@ module lpm_spine
     write_data <= bwr_data;
   end
 
-  assign bank_write_data = bist_active ? {BUCKET_BITS{bist_wbit}} : write_data;
-
   // Arbitration
   spine_arbiter u_arbiter (
     .clk(core_clk),
@@ -128,8 +127,10 @@ module lpm_spine
       .result_miss(bank_miss[b]),
       .write_request(write_request[b]),
       .write_row(bwr_bucket[7:0]),
-      .write_data(bank_write_data),
-      .bist_active(bist_active),
+      .write_data(write_data),
+      .bist_active_next(bist_active_next),
+      .bist_wbit(bist_wbit),
+      .bist_active(bank_bist_active[b]),
       .bist_ce(bist_ce),
       .bist_we(bist_we),
       .bist_addr(bist_addr),
@@ -165,6 +166,19 @@ module lpm_spine
       idle <= 1'b1;
     end else begin
       idle <= !(|dreq_valid) && !(|head_valid) && !(|rsp_busy);
+    end
+  end
+
+  // BIST-active copies
+  // Each bank keeps its own copy of the BIST-active register, loaded from the same next
+  // value. The spine's and the control's resets leave the core reset's synchronizer in the
+  // same cycle, so every copy equals bist_active in every cycle.
+  always @(posedge core_clk) begin
+    if (rst_n) begin
+      for (int b = 0; b < BANKS; b++) begin
+        assert (bank_bist_active[b] == bist_active)
+        else $error("bank %0d's BIST-active copy differs from the engine's register", b);
+      end
     end
   end
 

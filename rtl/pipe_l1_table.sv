@@ -95,6 +95,7 @@ module pipe_l1_table (
     .rst_n(rst_n),
     .start(bist_start_q),
     .active(bist_active),
+    .active_next(),
     .done(bist_done),
     .fail(bist_fail),
     .fail_macro(bist_macro),

@@ -25,7 +25,9 @@ module spine_bank
   input  logic [BUCKET_BITS-1:0] write_data,
 
   // BIST engine
-  input  logic                   bist_active,
+  input  logic                   bist_active_next,
+  input  logic                   bist_wbit,
+  output logic                   bist_active,       // this bank's copy, for the spine's check
   input  logic                   bist_ce,
   input  logic                   bist_we,
   input  logic [7:0]             bist_addr,
@@ -44,6 +46,7 @@ module spine_bank
   logic macro_we;
   logic [7:0] macro_addr;
   logic [BUCKET_BITS-1:0] read_data;
+  logic [BUCKET_BITS-1:0] macro_wdata;
   logic read_done;
   logic [18:0] read_suffix;
   logic capture_clk;
@@ -80,6 +83,17 @@ module spine_bank
     port_suffix <= granted_suffix;
   end
 
+  // BIST-active copy
+  // The engine's own register sits at the spine's south end, and one register there could
+  // not select the write data at every bank's pins in one cycle. Each bank keeps a copy,
+  // loaded from the engine's next value, beside its pins.
+  spine_bist_copy u_bist_copy (
+    .clk(clk),
+    .rst_n(rst_n),
+    .active_next(bist_active_next),
+    .active(bist_active)
+  );
+
   // Macro
   always_comb begin
     if (bist_active) begin
@@ -93,12 +107,14 @@ module spine_bank
     end
   end
 
+  assign macro_wdata = bist_active ? {BUCKET_BITS{bist_wbit}} : write_data;
+
   lpm_sram_bank u_sram (
     .clk(clk),
     .ce(macro_ce),
     .we(macro_we),
     .addr(macro_addr),
-    .wdata(write_data),
+    .wdata(macro_wdata),
     .rdata(read_data)
   );
 
