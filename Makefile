@@ -82,11 +82,13 @@ ci-check: lpm_pipe-place
 ci: bench early ci-check
 
 # Whole sign-off of both levels, then the project's own checks. This takes hours and
-# stays outside CI.
+# stays outside CI. RECORD=--record writes both verdicts to runs/signoff.csv. The top's
+# levels check reads the partition's recorded run, so the partition goes first.
 .PHONY: signoff checks script-tests
+RECORD ?=
 signoff: celaeno_lpm-route
-	signoff run signoff/lpm_pipe.toml -j 8
-	signoff run signoff/celaeno_lpm.toml -j 8
+	signoff run signoff/lpm_pipe.toml -j 8 $(RECORD)
+	signoff run signoff/celaeno_lpm.toml -j 8 $(RECORD)
 	scripts/checks.sh
 
 checks:
@@ -120,6 +122,10 @@ export CLOCK_MACRO_LEVELS ?= 1
 export SETUP_MARGIN_PS ?= 0
 export HOLD_MARGIN_PS ?= 0
 export ROUTE_HOLD_MARGIN_PS ?= $(HOLD_MARGIN_PS)
+export DETAILED_ROUTE_ITERATIONS ?= 64
+# The timing ECO on the extracted routes keeps 8 ps of hold, because flat timing reads
+# hold inside a partition 4 to 6 ps worse than the partition's own run.
+export ECO_HOLD_MARGIN_PS ?= 8
 export MACRO_GDS ?=
 export BLACK_BOX_CELLS ?=
 CTS_TCL ?= flow/scripts/cts.tcl
@@ -147,7 +153,8 @@ HASH_place := $(call digest,$(HASH_pdn),$(OPENROAD_COMMON) flow/scripts/place.tc
 HASH_cts := $(call digest,$(HASH_place),$(OPENROAD_COMMON) $(CTS_TCL) flow/scripts/clock_tree.tcl \
   flow/scripts/report.tcl $(CTS_INPUTS))
 HASH_wires := $(call digest,$(HASH_cts),$(OPENROAD_COMMON) flow/scripts/route.tcl flow/scripts/report.tcl)
-HASH_route := $(call digest,$(HASH_wires),$(OPENROAD_COMMON) flow/scripts/final.tcl flow/scripts/supplies.tcl \
+HASH_eco := $(call digest,$(HASH_wires),$(OPENROAD_COMMON) flow/scripts/eco.tcl flow/scripts/report.tcl)
+HASH_route := $(call digest,$(HASH_eco),$(OPENROAD_COMMON) flow/scripts/final.tcl flow/scripts/supplies.tcl \
   flow/scripts/clock_tree.tcl flow/scripts/report.tcl flow/scripts/stream.py flow/scripts/image.tcl)
 
 # A stage is stale when its stamp holds another hash or its result is missing.
@@ -213,7 +220,14 @@ $(STAMPS)/wires: $(call stale,wires,$(OUT)/6_2_route.odb) | $(STAMPS)/cts
 	@echo "  routing violations $$(grep -c 'violation type' $(REPORTS_DIR)/6_2_route_drc.rpt || true)"
 	@echo $(HASH_wires) > $@
 
-$(STAMPS)/route: $(call stale,route,$(OUT)/6_final.gds) | $(STAMPS)/wires
+$(STAMPS)/eco: $(call stale,eco,$(OUT)/6_3_eco.odb) | $(STAMPS)/wires
+	@echo "$(LEVEL): timing ECO"
+	$(call run,$(OPENROAD) flow/scripts/eco.tcl,6_3_eco)
+	@grep -h 'FLW-0030' $(LOG_DIR)/6_3_eco.log | sed 's/^/  /'
+	@echo "  routing violations $$(grep -c 'violation type' $(REPORTS_DIR)/6_3_eco_drc.rpt || true)"
+	@echo $(HASH_eco) > $@
+
+$(STAMPS)/route: $(call stale,route,$(OUT)/6_final.gds) | $(STAMPS)/eco
 	@echo "$(LEVEL): fill, final views and GDS"
 	$(call run,$(OPENROAD) flow/scripts/final.tcl,6_final)
 	$(call run,$(PYTHON) flow/scripts/stream.py $(OUT)/6_final.def $(OUT)/6_final.gds,6_stream)

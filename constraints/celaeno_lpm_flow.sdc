@@ -34,7 +34,11 @@ if {$sdc_mode eq "shift"} {
 # keeps the register's value on QN where the cell has no Q, so QN is then held low.
 # Each bank's copy of the register (spine_bist_copy) is held the same way.
 if {$sdc_mode eq "bist"} {
-  foreach register [get_cells {bist_active_reg u_spine.g_bank*.u_bank.*bist_active*_reg}] {
+  set registers [get_cells {bist_active_reg u_spine.g_bank*.u_bank.bist_active_reg}]
+  if {[llength $registers] != 9} {
+    error "expected the BIST-active register and its eight copies, found [llength $registers]"
+  }
+  foreach register $registers {
     set pin [get_pins -of_objects $register -filter "direction == output"]
     set_case_analysis [expr {[get_property $pin lib_pin_name] eq "QN" ? 0 : 1}] $pin
   }

@@ -402,8 +402,11 @@ Top
     +-----------+-----+---BIST----+-----+-----------+
                   south: ring and scan pins
 
-The bank stack of 4 x 84 = 336 um sets the height, since the two partitions
-of a side take only 2 x 143.64 + 10.8 = 298 um. Strips of top rows about 8 um wide along the west, east
+The bank stack sets the height, since the two partitions of a side take
+only 2 x 143.64 + 10.8 = 298 um. A bank's lowest pin (``rd_out[0]``) lies
+48 nm above its bottom edge, within M4 spacing of a bank that abuts it from
+below, so stacked banks stand four rows (1.08 um) apart, and no cell is
+placed in the gap. The stack is then 4 x 84 + 3 x 1.08 = 339.24 um. Strips of top rows about 8 um wide along the west, east
 and north edges hold the clock entry and the buffer that every top port
 needs, so no top port lies over a partition and the partitions' pipe budgets
 include one top buffer and its wire. The eight banks stand in two columns of
@@ -413,9 +416,10 @@ compares beside each bank's pins, and the response select. The ring node,
 sequencer and the banks' BIST engine sit at its south end beside the ring
 pins. Gaps between macros, and between a partition and its bank column, are
 channels of at most 12 um (10.8 um as built). With the 8.1 um north strip
-and two rows of margin the top is 344.79 um square. Across, the strips,
+and two rows of margin the top is 347.88 um, or 348.03 um in whole rows,
+square (121,125 um2, within the 123,000 um2 goal). Across, the strips,
 partitions, channels and bank columns take 2 x (8.1 + 86.886 + 10.8 +
-33.25) = 278.07 um and leave a spine of 66.72 um. The partitions stand at
+33.25) = 278.07 um and leave a spine of 69.96 um. The partitions stand at
 the north of each side, which leaves 38 um of top rows below the south
 ones for the ring node, sequencer and BIST engine's neighbours. Top signals route up to M7, over the
 partitions and banks where needed, and M8 and M9 carry power.
@@ -507,6 +511,12 @@ mean clock arrival at the registers.
 Sizes
 -----
 
-``PIVOTS`` is planned at 6 and may be 4 to 6. The planned size is 20,000
-cells per partition and 18,000 at the top, about 98,000 placed cells with the
-40 macros. The measured counts and the chosen ``PIVOTS`` are in the README.
+``PIVOTS`` is 6, the largest allowed. The original plan was 20,000 cells per
+partition and 18,000 at the top, about 98,000 placed cells with the 40
+macros. First synthesis gave 5,437 cells for ``lpm_pipe`` and 23,126 for the
+top's own logic, so the planned size is now about 6,000 cells per partition
+and the partition's cell limit is 12,000. The partition is small because
+its function is a port register, an L1 read select, a 32-slot reorder
+buffer and a BIST engine beside eight macros, and nothing is added to reach
+a size. The partition's outline is its eight macros and cells at 53%
+utilization (12,480 um2). The measured counts are in the README.

@@ -40,16 +40,18 @@ export SYNTH_BLACKBOXES := lpm_pipe
 export SYNTH_KEEP_MODULES :=
 
 # Floorplan
-# The die is square. Its side is the taller of the bank stack (4 x 84 = 336 um) and the two
-# partitions with their channel (2 x 143.64 + 10.8 = 298.08 um), plus the north strip and
-# two rows of core margin: 336 + 8.1 + 0.54 = 344.64 um, or 344.79 um in whole rows. Across,
-# the strips, partitions (86.886 um), channels and bank columns (33.25 um) take
-# 2 x (8.1 + 86.886 + 10.8 + 33.25) = 278.07 um, which leaves a spine of 66.72 um.
+# The die is square. Its side is the taller of the bank stack and the two partitions with
+# their channel (2 x 143.64 + 10.8 = 298.08 um), plus the north strip and two rows of core
+# margin. The stack is four banks of 84 um with gaps of four rows (1.08 um) between them,
+# 339.24 um, so the side is 339.24 + 8.1 + 0.54 = 347.88 um, or 348.03 um in whole rows.
+# Across, the strips, partitions (86.886 um), channels and bank columns (33.25 um) take
+# 2 x (8.1 + 86.886 + 10.8 + 33.25) = 278.07 um, which leaves a spine of 69.96 um.
 # floorplan.py derives the same figures from the views and stops if the die disagrees.
-export CORE_WIDTH := 344.79
-export CORE_HEIGHT := 344.79
+export CORE_WIDTH := 348.03
+export CORE_HEIGHT := 348.03
 export TOP_STRIP_UM := 8.1
 export TOP_CHANNEL_UM := 10.8
+export TOP_BANK_GAP_UM := 1.08
 export FLOORPLAN_PY := flow/celaeno_lpm/floorplan.py
 
 # Synthesis
@@ -116,6 +118,11 @@ IMAGE_PLACE_WIDTH := 1400
 export SETUP_MARGIN_PS := 15
 export HOLD_MARGIN_PS := 5
 export ROUTE_HOLD_MARGIN_PS := 8
+
+# Detailed routing
+# Run R1 was down to its last 10 violations after five iterations and spent 3 hours on
+# them. Twenty iterations leave room for a slower start.
+export DETAILED_ROUTE_ITERATIONS := 20
 
 # Routing and GDS
 # The partitions' layout goes into the top's GDS. The kit's SRAMs have no layout, so they

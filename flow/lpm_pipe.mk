@@ -45,11 +45,12 @@ export MIN_CLOCK_ROUTING_LAYER := M4
 # After the tree, hold is repaired with 5 ps to spare. The scan paths between
 # neighbouring flops take most of the hold buffers, and a margin of 8 ps there would add
 # 270 of them. Global-route parasitics read hold up to 6 ps optimistic against the
-# extracted routes, at the port registers far from the clock pin, so the repair at
-# global route keeps 8 ps.
+# extracted routes, at the port registers far from the clock pin, and flat timing reads
+# hold inside the partition a few ps worse than its own run (run S3: +1.9 ps at FF after
+# a repair to 8 ps). The repair at global route keeps 14 ps.
 export SETUP_MARGIN_PS := 15
 export HOLD_MARGIN_PS := 5
-export ROUTE_HOLD_MARGIN_PS := 8
+export ROUTE_HOLD_MARGIN_PS := 14
 
 # Routing and views
 # The kit's SRAMs have no layout, so they stay black boxes in the GDS.

@@ -6,15 +6,20 @@ if {[catch {
   source [file join [file dirname [info script]] flat_session.tcl]
 
   # Synthesis names the register of lpm_bist's bist_active_q after the wire that it drives,
-  # bist_active at the top and ctl_bist_busy in the partition. The BIST-mode SDCs use the
-  # same names.
-  set names [list [setting FLAT_BIST_REGISTER bist_active_reg]]
+  # bist_active at the top and ctl_bist_busy in the partition, and each bank's copy
+  # bist_active_reg. The BIST-mode SDCs use the same names.
+  set copies {}
+  for {set bank 0} {$bank < 8} {incr bank} {
+    lappend copies "u_spine.g_bank\[$bank\].u_bank.bist_active_reg"
+  }
+  set names [concat [list [setting FLAT_BIST_REGISTER bist_active_reg]] [setting FLAT_BIST_COPIES $copies]]
   foreach pipe $pipes {
     lappend names $pipe/[setting FLAT_PIPE_BIST_REGISTER ctl_bist_busy_reg]
   }
   set registers {}
+  # Names are compared without the escapes of bus brackets.
   foreach register [all_registers -cells] {
-    dict set registers [get_full_name $register] $register
+    dict set registers [string map {\\ {}} [get_full_name $register]] $register
   }
 
   set failed 0

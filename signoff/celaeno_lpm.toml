@@ -97,398 +97,398 @@ workload = "test=virus"
 from_ns = "virus_from_ns"
 to_ns = "virus_to_ns"
 sources.VDD = [
-  ["M9", 29.184, 16.395],
-  ["M9", 29.184, 20.395],
-  ["M9", 29.184, 24.395],
-  ["M9", 29.184, 28.395],
-  ["M9", 20.851, 16.395],
-  ["M9", 20.851, 20.395],
-  ["M9", 20.851, 24.395],
-  ["M9", 20.851, 28.395],
-  ["M9", 29.184, 116.395],
-  ["M9", 29.184, 120.395],
-  ["M9", 29.184, 124.395],
-  ["M9", 29.184, 128.395],
-  ["M9", 20.851, 116.395],
-  ["M9", 20.851, 120.395],
-  ["M9", 20.851, 124.395],
-  ["M9", 20.851, 128.395],
-  ["M9", 29.184, 216.395],
-  ["M9", 29.184, 220.395],
-  ["M9", 29.184, 224.395],
-  ["M9", 29.184, 228.395],
-  ["M9", 20.851, 216.395],
-  ["M9", 20.851, 220.395],
-  ["M9", 20.851, 224.395],
-  ["M9", 20.851, 228.395],
-  ["M9", 29.184, 316.395],
-  ["M9", 29.184, 320.395],
-  ["M9", 29.184, 324.395],
-  ["M9", 29.184, 328.395],
-  ["M9", 20.851, 316.395],
-  ["M9", 20.851, 320.395],
-  ["M9", 20.851, 324.395],
-  ["M9", 20.851, 328.395],
-  ["M9", 79.182, 66.395],
-  ["M9", 79.182, 70.395],
-  ["M9", 79.182, 74.395],
-  ["M9", 79.182, 78.395],
-  ["M9", 70.849, 66.395],
-  ["M9", 70.849, 70.395],
-  ["M9", 70.849, 74.395],
-  ["M9", 70.849, 78.395],
-  ["M9", 79.182, 166.395],
-  ["M9", 79.182, 170.395],
-  ["M9", 79.182, 174.395],
-  ["M9", 79.182, 178.395],
-  ["M9", 70.849, 166.395],
-  ["M9", 70.849, 170.395],
-  ["M9", 70.849, 174.395],
-  ["M9", 70.849, 178.395],
-  ["M9", 79.182, 266.395],
-  ["M9", 79.182, 270.395],
-  ["M9", 79.182, 274.395],
-  ["M9", 79.182, 278.395],
-  ["M9", 70.849, 266.395],
-  ["M9", 70.849, 270.395],
-  ["M9", 70.849, 274.395],
-  ["M9", 70.849, 278.395],
-  ["M9", 129.180, 16.395],
-  ["M9", 129.180, 20.395],
-  ["M9", 129.180, 24.395],
-  ["M9", 129.180, 28.395],
-  ["M9", 120.847, 16.395],
-  ["M9", 120.847, 20.395],
-  ["M9", 120.847, 24.395],
-  ["M9", 120.847, 28.395],
-  ["M9", 129.180, 116.395],
-  ["M9", 129.180, 120.395],
-  ["M9", 129.180, 124.395],
-  ["M9", 129.180, 128.395],
-  ["M9", 120.847, 116.395],
-  ["M9", 120.847, 120.395],
-  ["M9", 120.847, 124.395],
-  ["M9", 120.847, 128.395],
-  ["M9", 129.180, 216.395],
-  ["M9", 129.180, 220.395],
-  ["M9", 129.180, 224.395],
-  ["M9", 129.180, 228.395],
-  ["M9", 120.847, 216.395],
-  ["M9", 120.847, 220.395],
-  ["M9", 120.847, 224.395],
-  ["M9", 120.847, 228.395],
-  ["M9", 129.180, 316.395],
-  ["M9", 129.180, 320.395],
-  ["M9", 129.180, 324.395],
-  ["M9", 129.180, 328.395],
-  ["M9", 120.847, 316.395],
-  ["M9", 120.847, 320.395],
-  ["M9", 120.847, 324.395],
-  ["M9", 120.847, 328.395],
-  ["M9", 179.178, 66.395],
-  ["M9", 179.178, 70.395],
-  ["M9", 179.178, 74.395],
-  ["M9", 179.178, 78.395],
-  ["M9", 170.845, 66.395],
-  ["M9", 170.845, 70.395],
-  ["M9", 170.845, 74.395],
-  ["M9", 170.845, 78.395],
-  ["M9", 179.178, 166.395],
-  ["M9", 179.178, 170.395],
-  ["M9", 179.178, 174.395],
-  ["M9", 179.178, 178.395],
-  ["M9", 170.845, 166.395],
-  ["M9", 170.845, 170.395],
-  ["M9", 170.845, 174.395],
-  ["M9", 170.845, 178.395],
-  ["M9", 179.178, 266.395],
-  ["M9", 179.178, 270.395],
-  ["M9", 179.178, 274.395],
-  ["M9", 179.178, 278.395],
-  ["M9", 170.845, 266.395],
-  ["M9", 170.845, 270.395],
-  ["M9", 170.845, 274.395],
-  ["M9", 170.845, 278.395],
-  ["M9", 229.176, 16.395],
-  ["M9", 229.176, 20.395],
-  ["M9", 229.176, 24.395],
-  ["M9", 229.176, 28.395],
-  ["M9", 220.843, 16.395],
-  ["M9", 220.843, 20.395],
-  ["M9", 220.843, 24.395],
-  ["M9", 220.843, 28.395],
-  ["M9", 229.176, 116.395],
-  ["M9", 229.176, 120.395],
-  ["M9", 229.176, 124.395],
-  ["M9", 229.176, 128.395],
-  ["M9", 220.843, 116.395],
-  ["M9", 220.843, 120.395],
-  ["M9", 220.843, 124.395],
-  ["M9", 220.843, 128.395],
-  ["M9", 229.176, 216.395],
-  ["M9", 229.176, 220.395],
-  ["M9", 229.176, 224.395],
-  ["M9", 229.176, 228.395],
-  ["M9", 220.843, 216.395],
-  ["M9", 220.843, 220.395],
-  ["M9", 220.843, 224.395],
-  ["M9", 220.843, 228.395],
-  ["M9", 229.176, 316.395],
-  ["M9", 229.176, 320.395],
-  ["M9", 229.176, 324.395],
-  ["M9", 229.176, 328.395],
-  ["M9", 220.843, 316.395],
-  ["M9", 220.843, 320.395],
-  ["M9", 220.843, 324.395],
-  ["M9", 220.843, 328.395],
-  ["M9", 279.174, 66.395],
-  ["M9", 279.174, 70.395],
-  ["M9", 279.174, 74.395],
-  ["M9", 279.174, 78.395],
-  ["M9", 270.841, 66.395],
-  ["M9", 270.841, 70.395],
-  ["M9", 270.841, 74.395],
-  ["M9", 270.841, 78.395],
-  ["M9", 279.174, 166.395],
-  ["M9", 279.174, 170.395],
-  ["M9", 279.174, 174.395],
-  ["M9", 279.174, 178.395],
-  ["M9", 270.841, 166.395],
-  ["M9", 270.841, 170.395],
-  ["M9", 270.841, 174.395],
-  ["M9", 270.841, 178.395],
-  ["M9", 279.174, 266.395],
-  ["M9", 279.174, 270.395],
-  ["M9", 279.174, 274.395],
-  ["M9", 279.174, 278.395],
-  ["M9", 270.841, 266.395],
-  ["M9", 270.841, 270.395],
-  ["M9", 270.841, 274.395],
-  ["M9", 270.841, 278.395],
-  ["M9", 329.172, 16.395],
-  ["M9", 329.172, 20.395],
-  ["M9", 329.172, 24.395],
-  ["M9", 329.172, 28.395],
-  ["M9", 320.839, 16.395],
-  ["M9", 320.839, 20.395],
-  ["M9", 320.839, 24.395],
-  ["M9", 320.839, 28.395],
-  ["M9", 329.172, 116.395],
-  ["M9", 329.172, 120.395],
-  ["M9", 329.172, 124.395],
-  ["M9", 329.172, 128.395],
-  ["M9", 320.839, 116.395],
-  ["M9", 320.839, 120.395],
-  ["M9", 320.839, 124.395],
-  ["M9", 320.839, 128.395],
-  ["M9", 329.172, 216.395],
-  ["M9", 329.172, 220.395],
-  ["M9", 329.172, 224.395],
-  ["M9", 329.172, 228.395],
-  ["M9", 320.839, 216.395],
-  ["M9", 320.839, 220.395],
-  ["M9", 320.839, 224.395],
-  ["M9", 320.839, 228.395],
-  ["M9", 329.172, 316.395],
-  ["M9", 329.172, 320.395],
-  ["M9", 329.172, 324.395],
-  ["M9", 329.172, 328.395],
-  ["M9", 320.839, 316.395],
-  ["M9", 320.839, 320.395],
-  ["M9", 320.839, 324.395],
-  ["M9", 320.839, 328.395],
+  ["M9", 30.803, 18.015],
+  ["M9", 30.803, 22.015],
+  ["M9", 30.803, 26.015],
+  ["M9", 30.803, 30.015],
+  ["M9", 22.470, 18.015],
+  ["M9", 22.470, 22.015],
+  ["M9", 22.470, 26.015],
+  ["M9", 22.470, 30.015],
+  ["M9", 30.803, 118.015],
+  ["M9", 30.803, 122.015],
+  ["M9", 30.803, 126.015],
+  ["M9", 30.803, 130.015],
+  ["M9", 22.470, 118.015],
+  ["M9", 22.470, 122.015],
+  ["M9", 22.470, 126.015],
+  ["M9", 22.470, 130.015],
+  ["M9", 30.803, 218.015],
+  ["M9", 30.803, 222.015],
+  ["M9", 30.803, 226.015],
+  ["M9", 30.803, 230.015],
+  ["M9", 22.470, 218.015],
+  ["M9", 22.470, 222.015],
+  ["M9", 22.470, 226.015],
+  ["M9", 22.470, 230.015],
+  ["M9", 30.803, 318.015],
+  ["M9", 30.803, 322.015],
+  ["M9", 30.803, 326.015],
+  ["M9", 30.803, 330.015],
+  ["M9", 22.470, 318.015],
+  ["M9", 22.470, 322.015],
+  ["M9", 22.470, 326.015],
+  ["M9", 22.470, 330.015],
+  ["M9", 80.801, 68.015],
+  ["M9", 80.801, 72.015],
+  ["M9", 80.801, 76.015],
+  ["M9", 80.801, 80.015],
+  ["M9", 72.468, 68.015],
+  ["M9", 72.468, 72.015],
+  ["M9", 72.468, 76.015],
+  ["M9", 72.468, 80.015],
+  ["M9", 80.801, 168.015],
+  ["M9", 80.801, 172.015],
+  ["M9", 80.801, 176.015],
+  ["M9", 80.801, 180.015],
+  ["M9", 72.468, 168.015],
+  ["M9", 72.468, 172.015],
+  ["M9", 72.468, 176.015],
+  ["M9", 72.468, 180.015],
+  ["M9", 80.801, 268.015],
+  ["M9", 80.801, 272.015],
+  ["M9", 80.801, 276.015],
+  ["M9", 80.801, 280.015],
+  ["M9", 72.468, 268.015],
+  ["M9", 72.468, 272.015],
+  ["M9", 72.468, 276.015],
+  ["M9", 72.468, 280.015],
+  ["M9", 130.799, 18.015],
+  ["M9", 130.799, 22.015],
+  ["M9", 130.799, 26.015],
+  ["M9", 130.799, 30.015],
+  ["M9", 122.466, 18.015],
+  ["M9", 122.466, 22.015],
+  ["M9", 122.466, 26.015],
+  ["M9", 122.466, 30.015],
+  ["M9", 130.799, 118.015],
+  ["M9", 130.799, 122.015],
+  ["M9", 130.799, 126.015],
+  ["M9", 130.799, 130.015],
+  ["M9", 122.466, 118.015],
+  ["M9", 122.466, 122.015],
+  ["M9", 122.466, 126.015],
+  ["M9", 122.466, 130.015],
+  ["M9", 130.799, 218.015],
+  ["M9", 130.799, 222.015],
+  ["M9", 130.799, 226.015],
+  ["M9", 130.799, 230.015],
+  ["M9", 122.466, 218.015],
+  ["M9", 122.466, 222.015],
+  ["M9", 122.466, 226.015],
+  ["M9", 122.466, 230.015],
+  ["M9", 130.799, 318.015],
+  ["M9", 130.799, 322.015],
+  ["M9", 130.799, 326.015],
+  ["M9", 130.799, 330.015],
+  ["M9", 122.466, 318.015],
+  ["M9", 122.466, 322.015],
+  ["M9", 122.466, 326.015],
+  ["M9", 122.466, 330.015],
+  ["M9", 180.797, 68.015],
+  ["M9", 180.797, 72.015],
+  ["M9", 180.797, 76.015],
+  ["M9", 180.797, 80.015],
+  ["M9", 172.464, 68.015],
+  ["M9", 172.464, 72.015],
+  ["M9", 172.464, 76.015],
+  ["M9", 172.464, 80.015],
+  ["M9", 180.797, 168.015],
+  ["M9", 180.797, 172.015],
+  ["M9", 180.797, 176.015],
+  ["M9", 180.797, 180.015],
+  ["M9", 172.464, 168.015],
+  ["M9", 172.464, 172.015],
+  ["M9", 172.464, 176.015],
+  ["M9", 172.464, 180.015],
+  ["M9", 180.797, 268.015],
+  ["M9", 180.797, 272.015],
+  ["M9", 180.797, 276.015],
+  ["M9", 180.797, 280.015],
+  ["M9", 172.464, 268.015],
+  ["M9", 172.464, 272.015],
+  ["M9", 172.464, 276.015],
+  ["M9", 172.464, 280.015],
+  ["M9", 230.795, 18.015],
+  ["M9", 230.795, 22.015],
+  ["M9", 230.795, 26.015],
+  ["M9", 230.795, 30.015],
+  ["M9", 222.462, 18.015],
+  ["M9", 222.462, 22.015],
+  ["M9", 222.462, 26.015],
+  ["M9", 222.462, 30.015],
+  ["M9", 230.795, 118.015],
+  ["M9", 230.795, 122.015],
+  ["M9", 230.795, 126.015],
+  ["M9", 230.795, 130.015],
+  ["M9", 222.462, 118.015],
+  ["M9", 222.462, 122.015],
+  ["M9", 222.462, 126.015],
+  ["M9", 222.462, 130.015],
+  ["M9", 230.795, 218.015],
+  ["M9", 230.795, 222.015],
+  ["M9", 230.795, 226.015],
+  ["M9", 230.795, 230.015],
+  ["M9", 222.462, 218.015],
+  ["M9", 222.462, 222.015],
+  ["M9", 222.462, 226.015],
+  ["M9", 222.462, 230.015],
+  ["M9", 230.795, 318.015],
+  ["M9", 230.795, 322.015],
+  ["M9", 230.795, 326.015],
+  ["M9", 230.795, 330.015],
+  ["M9", 222.462, 318.015],
+  ["M9", 222.462, 322.015],
+  ["M9", 222.462, 326.015],
+  ["M9", 222.462, 330.015],
+  ["M9", 280.793, 68.015],
+  ["M9", 280.793, 72.015],
+  ["M9", 280.793, 76.015],
+  ["M9", 280.793, 80.015],
+  ["M9", 272.460, 68.015],
+  ["M9", 272.460, 72.015],
+  ["M9", 272.460, 76.015],
+  ["M9", 272.460, 80.015],
+  ["M9", 280.793, 168.015],
+  ["M9", 280.793, 172.015],
+  ["M9", 280.793, 176.015],
+  ["M9", 280.793, 180.015],
+  ["M9", 272.460, 168.015],
+  ["M9", 272.460, 172.015],
+  ["M9", 272.460, 176.015],
+  ["M9", 272.460, 180.015],
+  ["M9", 280.793, 268.015],
+  ["M9", 280.793, 272.015],
+  ["M9", 280.793, 276.015],
+  ["M9", 280.793, 280.015],
+  ["M9", 272.460, 268.015],
+  ["M9", 272.460, 272.015],
+  ["M9", 272.460, 276.015],
+  ["M9", 272.460, 280.015],
+  ["M9", 330.791, 18.015],
+  ["M9", 330.791, 22.015],
+  ["M9", 330.791, 26.015],
+  ["M9", 330.791, 30.015],
+  ["M9", 322.458, 18.015],
+  ["M9", 322.458, 22.015],
+  ["M9", 322.458, 26.015],
+  ["M9", 322.458, 30.015],
+  ["M9", 330.791, 118.015],
+  ["M9", 330.791, 122.015],
+  ["M9", 330.791, 126.015],
+  ["M9", 330.791, 130.015],
+  ["M9", 322.458, 118.015],
+  ["M9", 322.458, 122.015],
+  ["M9", 322.458, 126.015],
+  ["M9", 322.458, 130.015],
+  ["M9", 330.791, 218.015],
+  ["M9", 330.791, 222.015],
+  ["M9", 330.791, 226.015],
+  ["M9", 330.791, 230.015],
+  ["M9", 322.458, 218.015],
+  ["M9", 322.458, 222.015],
+  ["M9", 322.458, 226.015],
+  ["M9", 322.458, 230.015],
+  ["M9", 330.791, 318.015],
+  ["M9", 330.791, 322.015],
+  ["M9", 330.791, 326.015],
+  ["M9", 330.791, 330.015],
+  ["M9", 322.458, 318.015],
+  ["M9", 322.458, 322.015],
+  ["M9", 322.458, 326.015],
+  ["M9", 322.458, 330.015],
 ]
 sources.VSS = [
-  ["M9", 25.018, 66.395],
-  ["M9", 25.018, 70.395],
-  ["M9", 25.018, 74.395],
-  ["M9", 25.018, 78.395],
-  ["M9", 16.685, 66.395],
-  ["M9", 16.685, 70.395],
-  ["M9", 16.685, 74.395],
-  ["M9", 16.685, 78.395],
-  ["M9", 25.018, 166.395],
-  ["M9", 25.018, 170.395],
-  ["M9", 25.018, 174.395],
-  ["M9", 25.018, 178.395],
-  ["M9", 16.685, 166.395],
-  ["M9", 16.685, 170.395],
-  ["M9", 16.685, 174.395],
-  ["M9", 16.685, 178.395],
-  ["M9", 25.018, 266.395],
-  ["M9", 25.018, 270.395],
-  ["M9", 25.018, 274.395],
-  ["M9", 25.018, 278.395],
-  ["M9", 16.685, 266.395],
-  ["M9", 16.685, 270.395],
-  ["M9", 16.685, 274.395],
-  ["M9", 16.685, 278.395],
-  ["M9", 75.016, 16.395],
-  ["M9", 75.016, 20.395],
-  ["M9", 75.016, 24.395],
-  ["M9", 75.016, 28.395],
-  ["M9", 66.683, 16.395],
-  ["M9", 66.683, 20.395],
-  ["M9", 66.683, 24.395],
-  ["M9", 66.683, 28.395],
-  ["M9", 75.016, 116.395],
-  ["M9", 75.016, 120.395],
-  ["M9", 75.016, 124.395],
-  ["M9", 75.016, 128.395],
-  ["M9", 66.683, 116.395],
-  ["M9", 66.683, 120.395],
-  ["M9", 66.683, 124.395],
-  ["M9", 66.683, 128.395],
-  ["M9", 75.016, 216.395],
-  ["M9", 75.016, 220.395],
-  ["M9", 75.016, 224.395],
-  ["M9", 75.016, 228.395],
-  ["M9", 66.683, 216.395],
-  ["M9", 66.683, 220.395],
-  ["M9", 66.683, 224.395],
-  ["M9", 66.683, 228.395],
-  ["M9", 75.016, 316.395],
-  ["M9", 75.016, 320.395],
-  ["M9", 75.016, 324.395],
-  ["M9", 75.016, 328.395],
-  ["M9", 66.683, 316.395],
-  ["M9", 66.683, 320.395],
-  ["M9", 66.683, 324.395],
-  ["M9", 66.683, 328.395],
-  ["M9", 125.014, 66.395],
-  ["M9", 125.014, 70.395],
-  ["M9", 125.014, 74.395],
-  ["M9", 125.014, 78.395],
-  ["M9", 116.681, 66.395],
-  ["M9", 116.681, 70.395],
-  ["M9", 116.681, 74.395],
-  ["M9", 116.681, 78.395],
-  ["M9", 125.014, 166.395],
-  ["M9", 125.014, 170.395],
-  ["M9", 125.014, 174.395],
-  ["M9", 125.014, 178.395],
-  ["M9", 116.681, 166.395],
-  ["M9", 116.681, 170.395],
-  ["M9", 116.681, 174.395],
-  ["M9", 116.681, 178.395],
-  ["M9", 125.014, 266.395],
-  ["M9", 125.014, 270.395],
-  ["M9", 125.014, 274.395],
-  ["M9", 125.014, 278.395],
-  ["M9", 116.681, 266.395],
-  ["M9", 116.681, 270.395],
-  ["M9", 116.681, 274.395],
-  ["M9", 116.681, 278.395],
-  ["M9", 175.012, 16.395],
-  ["M9", 175.012, 20.395],
-  ["M9", 175.012, 24.395],
-  ["M9", 175.012, 28.395],
-  ["M9", 166.679, 16.395],
-  ["M9", 166.679, 20.395],
-  ["M9", 166.679, 24.395],
-  ["M9", 166.679, 28.395],
-  ["M9", 175.012, 116.395],
-  ["M9", 175.012, 120.395],
-  ["M9", 175.012, 124.395],
-  ["M9", 175.012, 128.395],
-  ["M9", 166.679, 116.395],
-  ["M9", 166.679, 120.395],
-  ["M9", 166.679, 124.395],
-  ["M9", 166.679, 128.395],
-  ["M9", 175.012, 216.395],
-  ["M9", 175.012, 220.395],
-  ["M9", 175.012, 224.395],
-  ["M9", 175.012, 228.395],
-  ["M9", 166.679, 216.395],
-  ["M9", 166.679, 220.395],
-  ["M9", 166.679, 224.395],
-  ["M9", 166.679, 228.395],
-  ["M9", 175.012, 316.395],
-  ["M9", 175.012, 320.395],
-  ["M9", 175.012, 324.395],
-  ["M9", 175.012, 328.395],
-  ["M9", 166.679, 316.395],
-  ["M9", 166.679, 320.395],
-  ["M9", 166.679, 324.395],
-  ["M9", 166.679, 328.395],
-  ["M9", 225.010, 66.395],
-  ["M9", 225.010, 70.395],
-  ["M9", 225.010, 74.395],
-  ["M9", 225.010, 78.395],
-  ["M9", 216.677, 66.395],
-  ["M9", 216.677, 70.395],
-  ["M9", 216.677, 74.395],
-  ["M9", 216.677, 78.395],
-  ["M9", 225.010, 166.395],
-  ["M9", 225.010, 170.395],
-  ["M9", 225.010, 174.395],
-  ["M9", 225.010, 178.395],
-  ["M9", 216.677, 166.395],
-  ["M9", 216.677, 170.395],
-  ["M9", 216.677, 174.395],
-  ["M9", 216.677, 178.395],
-  ["M9", 225.010, 266.395],
-  ["M9", 225.010, 270.395],
-  ["M9", 225.010, 274.395],
-  ["M9", 225.010, 278.395],
-  ["M9", 216.677, 266.395],
-  ["M9", 216.677, 270.395],
-  ["M9", 216.677, 274.395],
-  ["M9", 216.677, 278.395],
-  ["M9", 275.008, 16.395],
-  ["M9", 275.008, 20.395],
-  ["M9", 275.008, 24.395],
-  ["M9", 275.008, 28.395],
-  ["M9", 266.675, 16.395],
-  ["M9", 266.675, 20.395],
-  ["M9", 266.675, 24.395],
-  ["M9", 266.675, 28.395],
-  ["M9", 275.008, 116.395],
-  ["M9", 275.008, 120.395],
-  ["M9", 275.008, 124.395],
-  ["M9", 275.008, 128.395],
-  ["M9", 266.675, 116.395],
-  ["M9", 266.675, 120.395],
-  ["M9", 266.675, 124.395],
-  ["M9", 266.675, 128.395],
-  ["M9", 275.008, 216.395],
-  ["M9", 275.008, 220.395],
-  ["M9", 275.008, 224.395],
-  ["M9", 275.008, 228.395],
-  ["M9", 266.675, 216.395],
-  ["M9", 266.675, 220.395],
-  ["M9", 266.675, 224.395],
-  ["M9", 266.675, 228.395],
-  ["M9", 275.008, 316.395],
-  ["M9", 275.008, 320.395],
-  ["M9", 275.008, 324.395],
-  ["M9", 275.008, 328.395],
-  ["M9", 266.675, 316.395],
-  ["M9", 266.675, 320.395],
-  ["M9", 266.675, 324.395],
-  ["M9", 266.675, 328.395],
-  ["M9", 325.006, 66.395],
-  ["M9", 325.006, 70.395],
-  ["M9", 325.006, 74.395],
-  ["M9", 325.006, 78.395],
-  ["M9", 316.673, 66.395],
-  ["M9", 316.673, 70.395],
-  ["M9", 316.673, 74.395],
-  ["M9", 316.673, 78.395],
-  ["M9", 325.006, 166.395],
-  ["M9", 325.006, 170.395],
-  ["M9", 325.006, 174.395],
-  ["M9", 325.006, 178.395],
-  ["M9", 316.673, 166.395],
-  ["M9", 316.673, 170.395],
-  ["M9", 316.673, 174.395],
-  ["M9", 316.673, 178.395],
-  ["M9", 325.006, 266.395],
-  ["M9", 325.006, 270.395],
-  ["M9", 325.006, 274.395],
-  ["M9", 325.006, 278.395],
-  ["M9", 316.673, 266.395],
-  ["M9", 316.673, 270.395],
-  ["M9", 316.673, 274.395],
-  ["M9", 316.673, 278.395],
+  ["M9", 26.637, 68.015],
+  ["M9", 26.637, 72.015],
+  ["M9", 26.637, 76.015],
+  ["M9", 26.637, 80.015],
+  ["M9", 18.304, 68.015],
+  ["M9", 18.304, 72.015],
+  ["M9", 18.304, 76.015],
+  ["M9", 18.304, 80.015],
+  ["M9", 26.637, 168.015],
+  ["M9", 26.637, 172.015],
+  ["M9", 26.637, 176.015],
+  ["M9", 26.637, 180.015],
+  ["M9", 18.304, 168.015],
+  ["M9", 18.304, 172.015],
+  ["M9", 18.304, 176.015],
+  ["M9", 18.304, 180.015],
+  ["M9", 26.637, 268.015],
+  ["M9", 26.637, 272.015],
+  ["M9", 26.637, 276.015],
+  ["M9", 26.637, 280.015],
+  ["M9", 18.304, 268.015],
+  ["M9", 18.304, 272.015],
+  ["M9", 18.304, 276.015],
+  ["M9", 18.304, 280.015],
+  ["M9", 76.635, 18.015],
+  ["M9", 76.635, 22.015],
+  ["M9", 76.635, 26.015],
+  ["M9", 76.635, 30.015],
+  ["M9", 68.302, 18.015],
+  ["M9", 68.302, 22.015],
+  ["M9", 68.302, 26.015],
+  ["M9", 68.302, 30.015],
+  ["M9", 76.635, 118.015],
+  ["M9", 76.635, 122.015],
+  ["M9", 76.635, 126.015],
+  ["M9", 76.635, 130.015],
+  ["M9", 68.302, 118.015],
+  ["M9", 68.302, 122.015],
+  ["M9", 68.302, 126.015],
+  ["M9", 68.302, 130.015],
+  ["M9", 76.635, 218.015],
+  ["M9", 76.635, 222.015],
+  ["M9", 76.635, 226.015],
+  ["M9", 76.635, 230.015],
+  ["M9", 68.302, 218.015],
+  ["M9", 68.302, 222.015],
+  ["M9", 68.302, 226.015],
+  ["M9", 68.302, 230.015],
+  ["M9", 76.635, 318.015],
+  ["M9", 76.635, 322.015],
+  ["M9", 76.635, 326.015],
+  ["M9", 76.635, 330.015],
+  ["M9", 68.302, 318.015],
+  ["M9", 68.302, 322.015],
+  ["M9", 68.302, 326.015],
+  ["M9", 68.302, 330.015],
+  ["M9", 126.633, 68.015],
+  ["M9", 126.633, 72.015],
+  ["M9", 126.633, 76.015],
+  ["M9", 126.633, 80.015],
+  ["M9", 118.300, 68.015],
+  ["M9", 118.300, 72.015],
+  ["M9", 118.300, 76.015],
+  ["M9", 118.300, 80.015],
+  ["M9", 126.633, 168.015],
+  ["M9", 126.633, 172.015],
+  ["M9", 126.633, 176.015],
+  ["M9", 126.633, 180.015],
+  ["M9", 118.300, 168.015],
+  ["M9", 118.300, 172.015],
+  ["M9", 118.300, 176.015],
+  ["M9", 118.300, 180.015],
+  ["M9", 126.633, 268.015],
+  ["M9", 126.633, 272.015],
+  ["M9", 126.633, 276.015],
+  ["M9", 126.633, 280.015],
+  ["M9", 118.300, 268.015],
+  ["M9", 118.300, 272.015],
+  ["M9", 118.300, 276.015],
+  ["M9", 118.300, 280.015],
+  ["M9", 176.631, 18.015],
+  ["M9", 176.631, 22.015],
+  ["M9", 176.631, 26.015],
+  ["M9", 176.631, 30.015],
+  ["M9", 168.298, 18.015],
+  ["M9", 168.298, 22.015],
+  ["M9", 168.298, 26.015],
+  ["M9", 168.298, 30.015],
+  ["M9", 176.631, 118.015],
+  ["M9", 176.631, 122.015],
+  ["M9", 176.631, 126.015],
+  ["M9", 176.631, 130.015],
+  ["M9", 168.298, 118.015],
+  ["M9", 168.298, 122.015],
+  ["M9", 168.298, 126.015],
+  ["M9", 168.298, 130.015],
+  ["M9", 176.631, 218.015],
+  ["M9", 176.631, 222.015],
+  ["M9", 176.631, 226.015],
+  ["M9", 176.631, 230.015],
+  ["M9", 168.298, 218.015],
+  ["M9", 168.298, 222.015],
+  ["M9", 168.298, 226.015],
+  ["M9", 168.298, 230.015],
+  ["M9", 176.631, 318.015],
+  ["M9", 176.631, 322.015],
+  ["M9", 176.631, 326.015],
+  ["M9", 176.631, 330.015],
+  ["M9", 168.298, 318.015],
+  ["M9", 168.298, 322.015],
+  ["M9", 168.298, 326.015],
+  ["M9", 168.298, 330.015],
+  ["M9", 226.629, 68.015],
+  ["M9", 226.629, 72.015],
+  ["M9", 226.629, 76.015],
+  ["M9", 226.629, 80.015],
+  ["M9", 218.296, 68.015],
+  ["M9", 218.296, 72.015],
+  ["M9", 218.296, 76.015],
+  ["M9", 218.296, 80.015],
+  ["M9", 226.629, 168.015],
+  ["M9", 226.629, 172.015],
+  ["M9", 226.629, 176.015],
+  ["M9", 226.629, 180.015],
+  ["M9", 218.296, 168.015],
+  ["M9", 218.296, 172.015],
+  ["M9", 218.296, 176.015],
+  ["M9", 218.296, 180.015],
+  ["M9", 226.629, 268.015],
+  ["M9", 226.629, 272.015],
+  ["M9", 226.629, 276.015],
+  ["M9", 226.629, 280.015],
+  ["M9", 218.296, 268.015],
+  ["M9", 218.296, 272.015],
+  ["M9", 218.296, 276.015],
+  ["M9", 218.296, 280.015],
+  ["M9", 276.627, 18.015],
+  ["M9", 276.627, 22.015],
+  ["M9", 276.627, 26.015],
+  ["M9", 276.627, 30.015],
+  ["M9", 268.294, 18.015],
+  ["M9", 268.294, 22.015],
+  ["M9", 268.294, 26.015],
+  ["M9", 268.294, 30.015],
+  ["M9", 276.627, 118.015],
+  ["M9", 276.627, 122.015],
+  ["M9", 276.627, 126.015],
+  ["M9", 276.627, 130.015],
+  ["M9", 268.294, 118.015],
+  ["M9", 268.294, 122.015],
+  ["M9", 268.294, 126.015],
+  ["M9", 268.294, 130.015],
+  ["M9", 276.627, 218.015],
+  ["M9", 276.627, 222.015],
+  ["M9", 276.627, 226.015],
+  ["M9", 276.627, 230.015],
+  ["M9", 268.294, 218.015],
+  ["M9", 268.294, 222.015],
+  ["M9", 268.294, 226.015],
+  ["M9", 268.294, 230.015],
+  ["M9", 276.627, 318.015],
+  ["M9", 276.627, 322.015],
+  ["M9", 276.627, 326.015],
+  ["M9", 276.627, 330.015],
+  ["M9", 268.294, 318.015],
+  ["M9", 268.294, 322.015],
+  ["M9", 268.294, 326.015],
+  ["M9", 268.294, 330.015],
+  ["M9", 326.625, 68.015],
+  ["M9", 326.625, 72.015],
+  ["M9", 326.625, 76.015],
+  ["M9", 326.625, 80.015],
+  ["M9", 318.292, 68.015],
+  ["M9", 318.292, 72.015],
+  ["M9", 318.292, 76.015],
+  ["M9", 318.292, 80.015],
+  ["M9", 326.625, 168.015],
+  ["M9", 326.625, 172.015],
+  ["M9", 326.625, 176.015],
+  ["M9", 326.625, 180.015],
+  ["M9", 318.292, 168.015],
+  ["M9", 318.292, 172.015],
+  ["M9", 318.292, 176.015],
+  ["M9", 318.292, 180.015],
+  ["M9", 326.625, 268.015],
+  ["M9", 326.625, 272.015],
+  ["M9", 326.625, 276.015],
+  ["M9", 326.625, 280.015],
+  ["M9", 318.292, 268.015],
+  ["M9", 318.292, 272.015],
+  ["M9", 318.292, 276.015],
+  ["M9", 318.292, 280.015],
 ]

@@ -36,14 +36,17 @@ bank_width = banks[0].getMaster().getWidth() / dbu
 bank_height = banks[0].getMaster().getHeight() / dbu
 strip = float(os.environ["TOP_STRIP_UM"])
 channel = float(os.environ["TOP_CHANNEL_UM"])
+bank_gap = float(os.environ["TOP_BANK_GAP_UM"])
 
 # Die
-# The taller of the bank stack and the two partitions with their channel, the north strip
-# and two rows of core margin give the side of the square die, rounded up to whole rows.
-# The spine takes the width that is left between the bank columns.
+# The taller of the bank stack with its gaps and the two partitions with their channel,
+# the north strip and two rows of core margin give the side of the square die, rounded up
+# to whole rows. The spine takes the width that is left between the bank columns.
 row_height = 0.27
 margin = 2 * row_height
-stack = max(4 * bank_height, 2 * pipe_height + channel)
+if abs(bank_gap / row_height - round(bank_gap / row_height)) > 1e-6:
+    sys.exit(f"a bank gap of {bank_gap} um is not a whole number of rows")
+stack = max(4 * bank_height + 3 * bank_gap, 2 * pipe_height + channel)
 side = round(-(-(strip + stack + margin) // row_height) * row_height, 3)
 die = block.getDieArea()
 if abs(die.dx() / dbu - side) > 0.001 or abs(die.dy() / dbu - side) > 0.001:
@@ -70,18 +73,26 @@ for number, (x, y, orient) in corners.items():
 
 # Bank columns
 # Banks 0, 2, 4 and 6 stand in the west column and 1, 3, 5 and 7 in the east, from north
-# to south. The macro's pins are on its west edge, so the west column is mirrored.
+# to south. The macro's pins are on its west edge, so the west column is mirrored. The
+# lowest pin (rd_out[0]) lies 48 nm above the bottom edge, within M4 spacing of a bank
+# that abuts from below, so stacked banks stand a gap of whole rows apart. No cell is
+# placed in a gap, since its pins would face the banks' obstructions on M1 to M4.
 west_column = west_x + pipe_width + channel
 east_column = east_x - channel - bank_width
 for number, inst in banks.items():
     x, orient = (west_column, "MY") if number % 2 == 0 else (east_column, "R0")
-    y = top - (number // 2 + 1) * bank_height
+    y = top - (number // 2 + 1) * bank_height - (number // 2) * bank_gap
     tcl(f"place_macro -macro_name {{{inst.getName()}}} -location {{{x:.3f} {y:.3f}}} -orientation {orient}")
 
 for inst in [*pipes.values(), *banks.values()]:
     inst.setPlacementStatus("FIRM")
     box = inst.getBBox()
     print(f"{inst.getName()} {inst.getOrient()} at ({box.xMin() / dbu:.3f}, {box.yMin() / dbu:.3f})")
+
+for upper in range(6):
+    lower = upper + 2
+    above, below = banks[upper].getBBox(), banks[lower].getBBox()
+    odb.dbBlockage_create(block, above.xMin(), below.yMax(), above.xMax(), above.yMin())
 
 # Corners south of the partitions
 # The placer spread the south banks' capture flops over these corners, up to 80 um from
@@ -169,8 +180,13 @@ gaps = {
     "west partitions to banks": banks[0].getBBox().xMin() - pipes[0].getBBox().xMax(),
     "banks to east partitions": pipes[2].getBBox().xMin() - banks[1].getBBox().xMax(),
 }
+for upper in range(6):
+    gaps[f"bank {upper} to bank {upper + 2}"] = banks[upper].getBBox().yMin() - banks[upper + 2].getBBox().yMax()
 for name, gap in gaps.items():
     if gap / dbu > 12.0:
         sys.exit(f"the channel from {name} is {gap / dbu:.3f} um wide")
+    # place_macro puts the pins on the M4 tracks, which moves a bank by up to 48 nm.
+    if name.startswith("bank") and gap / dbu < bank_gap - 0.048:
+        sys.exit(f"the gap from {name} is {gap / dbu:.3f} um, under {bank_gap} um")
 
 design.writeDb(target)

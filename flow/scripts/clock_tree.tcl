@@ -25,8 +25,10 @@ proc sinks_of_net {net} {
 }
 
 # Split a clock gate into copies that drive at most size registers each. The registers
-# are taken in serpentine order through bands of ten rows, and each copy stands at the
-# centre of its group.
+# are taken in serpentine order through bands of ten rows, and every copy, the original
+# too, stands at the centre of its group. Left where placement put it, the original drove
+# its group over up to 100 um of wire. The copies' test enables get a buffer of their own,
+# because the enable's fan-out tree was built before the copies existed.
 proc split_gate {gate size} {
   set block [ord::get_db_block]
   set band [expr {10 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
@@ -40,25 +42,59 @@ proc split_gate {gate size} {
   set sinks [lsort -integer -index 0 [lsort -integer -index 1 $sinks]]
   set copies [expr {([llength $sinks] + $size - 1) / $size}]
   set group [expr {([llength $sinks] + $copies - 1) / $copies}]
-  for {set copy 1} {$copy < $copies} {incr copy} {
+  set gates [list $gate]
+  for {set copy 0} {$copy < $copies} {incr copy} {
     set members [lrange $sinks [expr {$copy * $group}] [expr {($copy + 1) * $group - 1}]]
-    set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone$copy"]
-    set net [odb::dbNet_create $block "[$gated getName]_clone$copy"]
-    foreach pin {CLK ENA SE} {
-      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    if {$copy == 0} {
+      set clone $gate
+    } else {
+      set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone$copy"]
+      set net [odb::dbNet_create $block "[$gated getName]_clone$copy"]
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$clone findITerm GCLK] connect $net
+      lappend gates $clone
     }
-    [$clone findITerm GCLK] connect $net
     set sum_x 0
     set sum_y 0
     foreach member $members {
       lassign $member row along x y iterm
       incr sum_x $x
       incr sum_y $y
-      $iterm disconnect
-      $iterm connect $net
+      if {$copy > 0} {
+        $iterm disconnect
+        $iterm connect $net
+      }
     }
     $clone setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
     $clone setPlacementStatus PLACED
+  }
+
+  # Test enable
+  set enable [[$gate findITerm SE] getNet]
+  set driver [$enable getFirstOutput]
+  if {$copies > 1 && $driver ne "NULL" && ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(FANOUT_TREE_BUFFER)] \
+      "[$gate getName]_se_buffer"]
+    set buffered [odb::dbNet_create $block "[$gate getName]_se"]
+    [buffer_input $buffer] connect $enable
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm connect $buffered
+      }
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach copy $gates {
+      [$copy findITerm SE] disconnect
+      [$copy findITerm SE] connect $buffered
+      lassign [$copy getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $gates]}] [expr {$sum_y / [llength $gates]}]
+    $buffer setPlacementStatus PLACED
   }
   utl::info FLW 12 "[$gate getName] split into $copies gates"
 }

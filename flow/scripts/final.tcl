@@ -4,7 +4,7 @@ source flow/scripts/supplies.tcl
 source flow/scripts/clock_tree.tcl
 source flow/scripts/report.tcl
 set ::clock_tree_built 1
-load_stage [file join $out 6_2_route.odb]
+load_stage [file join $out 6_3_eco.odb]
 
 # Fill
 # Every row is filled, because the decks need the wells and implants continuous. Fill
@@ -47,7 +47,7 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clo
 
 # Router's violations, from its own report
 set violations 0
-set channel [open [file join $reports 6_2_route_drc.rpt]]
+set channel [open [file join $reports 6_3_eco_drc.rpt]]
 foreach line [split [read $channel] \n] {
   if {[string match "*violation type*" $line]} {
     incr violations

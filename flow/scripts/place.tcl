@@ -18,6 +18,28 @@ buffer_ports
 
 # Timing-driven placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# Port buffers at their pins
+# Global placement pulls a port's buffer towards its loads, and the wire between pin and
+# buffer then loads the driver outside the level (13 fF on the partition's pipe inputs).
+# Each buffer is moved to its pin, and legalisation puts it on the nearest free site.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  if {![string match {input*} [$buffer getName]] && ![string match {output*} [$buffer getName]]} {
+    continue
+  }
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set master [$buffer getMaster]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+}
 estimate_parasitics -placement
 write_db [file join $out 4_1_global.odb]
 

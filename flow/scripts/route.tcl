@@ -25,8 +25,10 @@ estimate_parasitics -global_routing
 write_db [file join $out 6_1_global.odb]
 
 # Detailed route
+# A run that has not converged by DETAILED_ROUTE_ITERATIONS stops there, and the stage
+# reports what is left.
 set drc_report [file join $reports 6_2_route_drc.rpt]
-detailed_route -output_drc $drc_report -verbose 1
+detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
 
 # Antennas
 # The kit's LEF gives no antenna rules, so the check finds nothing on this kit. It still
