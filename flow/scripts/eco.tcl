@@ -7,13 +7,10 @@ load_stage [file join $out 6_2_route.odb]
 set block [ord::get_db_block]
 set drc_report [file join $reports 6_3_eco_drc.rpt]
 
-# Parasitics
+# Parasitics from extract.tcl
 # As in the final stage, the constraints are read again after the SPEF, so that the
 # port budgets follow the extracted tree.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef [file join $out 6_3_eco.spef]
-write_spef $spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
