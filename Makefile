@@ -101,6 +101,32 @@ script-tests:
 	  else echo "FAIL $$test"; status=1; fi; \
 	done; exit $$status
 
+# Virus vector set
+# The committed tables in tests/cases must match their generator. The bench's virus run
+# then prints the port values of every core_clk edge in the power window, and
+# build/vectors/virus_ports.txt keeps them, 3,000 lines.
+.PHONY: vectors
+VECTORS := $(BUILD)/vectors
+VECTOR_SOURCES = $(shell $(PYTHON) -c 'import glob, json; d = json.load(open("design.json")); \
+  s = [p for pattern in d["files"] for p in sorted(glob.glob(pattern))]; \
+  print(" ".join(dict.fromkeys(s + sorted(glob.glob("tb/models/*.sv")) + d["bench"]["files"])))')
+VECTOR_COLUMNS := cycle ns core_rst_n ring_rst_n scan_en \
+  $(foreach k,0 1 2 3,p$(k)_req_valid p$(k)_req_addr p$(k)_req_tag p$(k)_req_ready \
+    p$(k)_rsp_valid p$(k)_rsp_hop p$(k)_rsp_tag p$(k)_rsp_miss) \
+  ring_in_valid ring_in_data ring_out_valid ring_out_data
+vectors:
+	$(PYTHON) tests/virus_vectors.py --check
+	@mkdir -p $(VECTORS)
+	verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --top-module celaeno_lpm_tb \
+	  -Irtl -Itb --Mdir $(VECTORS)/obj -o bench $(VECTOR_SOURCES) > $(VECTORS)/build.log 2>&1
+	$(VECTORS)/obj/bench +test=virus +period_ns=0.833 +vectors > $(VECTORS)/virus.log
+	grep -q "^BENCH PASS" $(VECTORS)/virus.log
+	{ echo "# Written by make vectors from the bench's +test=virus run, one line per core_clk edge"; \
+	  echo "# $(VECTOR_COLUMNS)"; sed -n 's/^VECTOR //p' $(VECTORS)/virus.log; } > $(VECTORS)/virus_ports.txt
+	test "$$(grep -vc '^#' $(VECTORS)/virus_ports.txt)" -eq 3000
+	grep "^FIGURE virus" $(VECTORS)/virus.log
+
 ifdef LEVEL
 include flow/$(LEVEL).mk
 

@@ -38,6 +38,10 @@
       "tb/celaeno_lpm_tb.sv"
     ],
     "inc": [],
+    "data": [
+      "tests/cases/virus_table.txt",
+      "tests/cases/virus_lookups.txt"
+    ],
     "seconds": 8,
     "plusargs": [
       "+test=smoke",
@@ -49,6 +53,7 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=bist",
+      "+test=bist_fault",
       "+test=commands",
       "+test=drain"
     ]

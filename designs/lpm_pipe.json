@@ -43,6 +43,10 @@
       "tb/celaeno_lpm_tb.sv"
     ],
     "inc": [],
+    "data": [
+      "tests/cases/virus_table.txt",
+      "tests/cases/virus_lookups.txt"
+    ],
     "seconds": 8,
     "instance": "dut.u_pipe0",
     "plusargs": [
@@ -55,6 +59,7 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=bist",
+      "+test=bist_fault",
       "+test=commands",
       "+test=drain"
     ]

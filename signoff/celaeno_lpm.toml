@@ -83,11 +83,6 @@ module = "ctl_sequencer"
 text = ["default: state_q <= IDLE;"]
 reason = "state_t has twelve codes and every transition names one of them, so no input leads to the other four"
 
-[[coverage.exclude]]
-module = "lpm_bist"
-text = ["if (fail_mask_next[macro]) begin"]
-reason = "a March C- mismatch needs a faulty macro, and no port can make a macro fail"
-
 # Power
 # Each bump is fed at four points along each of the two M9 straps under its 16 um pad.
 # flow/celaeno_lpm/bumps.tcl writes this list to build/celaeno_lpm/bump_sources.toml.

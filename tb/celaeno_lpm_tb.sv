@@ -266,7 +266,7 @@ module celaeno_lpm_tb;
     pulse_core_reset(3);
   endtask
 
-  task automatic start_run(logic [15:0] first_sequence);
+  task automatic release_resets();
     core_reset_at.push_back(0.0);
     repeat (8) @(negedge ring_clk);
     ring_rst_n = 1'b1;
@@ -274,6 +274,10 @@ module celaeno_lpm_tb;
     @(negedge core_clk);
     core_rst_n = 1'b1;
     repeat (8) @(posedge ring_clk);
+  endtask
+
+  task automatic start_run(logic [15:0] first_sequence);
+    release_resets();
     ring.set_sequence(first_sequence);
     ring.clear();
     ring.sync();
@@ -477,7 +481,7 @@ module celaeno_lpm_tb;
   initial begin
     $display("test %s, core_clk period %0.3f ns", test, period_ns);
     if (!(test inside {"smoke", "latency", "throughput", "virus", "ordering", "conflicts", "core_reset", "ring_reset",
-                       "bist", "commands", "drain"})) begin
+                       "bist", "bist_fault", "commands", "drain"})) begin
       fail($sformatf("unknown test %s", test));
       $finish;
     end
@@ -492,6 +496,7 @@ module celaeno_lpm_tb;
   initial if (test == "core_reset") run_core_reset();
   initial if (test == "ring_reset") run_ring_reset();
   initial if (test == "bist") run_bist();
+  initial if (test == "bist_fault") run_bist_fault();
   initial if (test == "commands") run_commands();
   initial if (test == "drain") run_drain();
 
@@ -703,64 +708,198 @@ module celaeno_lpm_tb;
     finish_run();
   endtask
 
-  // Pipe k cycles through A, ~A, B and ~B on banks k and k+4, rows r and ~r.
+  // Virus vector set
+
+  localparam string VIRUS_TABLE = "tests/cases/virus_table.txt";
+  localparam string VIRUS_LOOKUPS = "tests/cases/virus_lookups.txt";
+  localparam int VIRUS_PACKETS = 3 + 8 * PIPES;
+
+  // the lines of a case file that are not comments, split into words
+  task automatic read_case(string path, ref string fields[$][$]);
+    int file;
+    string line;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    while ($fgets(line, file) != 0) begin
+      string words[$];
+      string word;
+      word = "";
+      for (int i = 0; i <= line.len(); i++) begin
+        if (i == line.len() || line[i] inside {" ", "\t", "\n", "\r"}) begin
+          if (word.len() > 0) begin
+            words.push_back(word);
+          end
+          word = "";
+        end else begin
+          word = {word, line.substr(i, i)};
+        end
+      end
+      if (words.size() > 0 && words[0].substr(0, 1) != "//") begin
+        fields.push_back(words);
+      end
+    end
+    $fclose(file);
+  endtask
+
+  function automatic int packet_length(logic [3:0] opcode);
+    case (opcode)
+      OP_L1_WRITE: return 7;
+      OP_BUCKET_WRITE: return 19;
+      OP_SET_SEQUENCE, OP_CLEAR, OP_ENABLE: return 2;
+      default: return 0;
+    endcase
+  endfunction
+
+  // Every packet of the file is sent as the ring master's own command, whose
+  // words must then equal the file's, sequence numbers included.
+  task automatic load_virus_table();
+    string packets[$][$];
+    read_case(VIRUS_TABLE, packets);
+    if (packets.size() != VIRUS_PACKETS) begin
+      fail($sformatf("%s holds %0d packets, expected %0d", VIRUS_TABLE, packets.size(), VIRUS_PACKETS));
+    end
+    foreach (packets[p]) begin
+      logic [15:0] words[$];
+      logic [3:0] opcode;
+      logic [255:0] data;
+      foreach (packets[p][i]) begin
+        words.push_back(16'(packets[p][i].atohex()));
+      end
+      opcode = words[0][15:12];
+      if (packet_length(opcode) == 0 || words.size() != packet_length(opcode)) begin
+        fail($sformatf("%s packet %0d: %0d words with opcode %0d", VIRUS_TABLE, p, words.size(), opcode));
+        return;
+      end
+      data = '0;
+      for (int i = 3; i < words.size(); i++) begin
+        data[16*(i-3) +: 16] = words[i];
+      end
+      case (opcode)
+        OP_SET_SEQUENCE: ring.set_sequence(words[1]);
+        OP_CLEAR: begin
+          ring.clear();
+          ring.sync();
+          shadow.delete();
+        end
+        OP_BUCKET_WRITE: ring.bucket_write(int'(words[2]), data);
+        OP_L1_WRITE: ring.l1_write(int'(words[2]), data[63:0]);
+        default: ring.enable();
+      endcase
+      if (opcode != OP_SET_SEQUENCE && ring.log_words[ring.last_order()] != words) begin
+        fail($sformatf("%s packet %0d (sequence %04h) differs from the command sent (sequence %04h)", VIRUS_TABLE, p,
+                       words[1], ring.log_words[ring.last_order()][1]));
+      end
+      if (opcode == OP_L1_WRITE) begin
+        shadow[int'(words[2])] = data[63:0];
+      end
+    end
+  endtask
+
+  // Four lookups a pipe. Each must reach a deep entry, the four pipes must
+  // read four distinct banks in every cycle, and the address must change in
+  // at least 31 bits from one lookup to the next.
+  task automatic load_virus_lookups(ref logic [31:0] addresses[PIPES][4], ref logic [11:0] tags[PIPES][4]);
+    string lines[$][$];
+    int count[PIPES];
+    count = '{default: 0};
+    read_case(VIRUS_LOOKUPS, lines);
+    foreach (lines[n]) begin
+      int pipe;
+      pipe = lines[n][0].atoi();
+      if (lines[n].size() != 3 || pipe < 0 || pipe >= PIPES || count[pipe] == 4) begin
+        fail($sformatf("%s: lookup line %0d is not a pipe, an address and a tag, or is a fifth one for its pipe",
+                       VIRUS_LOOKUPS, n));
+        continue;
+      end
+      addresses[pipe][count[pipe]] = 32'(lines[n][1].atohex());
+      tags[pipe][count[pipe]] = 12'(lines[n][2].atohex());
+      count[pipe]++;
+    end
+    for (int step = 0; step < 4; step++) begin
+      logic [7:0] banks;
+      banks = '0;
+      for (int k = 0; k < PIPES; k++) begin
+        logic [15:0] entry;
+        logic [31:0] address;
+        if (count[k] != 4) begin
+          fail($sformatf("%s holds %0d lookups for pipe %0d, expected 4", VIRUS_LOOKUPS, count[k], k));
+          return;
+        end
+        address = addresses[k][step];
+        entry = 16'h0;
+        if (shadow.exists(int'(address[31:21]))) begin
+          entry = shadow[int'(address[31:21])][16*int'(address[20:19]) +: 16];
+        end
+        if (!entry[15]) begin
+          fail($sformatf("virus lookup %08h of pipe %0d does not reach a deep entry", address, k));
+        end
+        banks[entry[10:8]] = 1'b1;
+        if ($countones(address ^ addresses[k][(step + 3) % 4]) < 31) begin
+          fail($sformatf("virus lookup %08h of pipe %0d changes only %0d address bits", address, k,
+                         $countones(address ^ addresses[k][(step + 3) % 4])));
+        end
+      end
+      if ($countones(banks) != PIPES) begin
+        fail($sformatf("virus lookups %0d read banks %08b, not four distinct ones", step, banks));
+      end
+    end
+  endtask
+
+  // Port values at every core edge of the steady window, with +vectors. The
+  // window opens and closes on falling edges, so that it holds the edges
+  // after its start up to its end.
+  bit vector_window = 1'b0;
+  int vector_cycle = 0;
+
+  always @(posedge core_clk) begin
+    if (vector_window && $test$plusargs("vectors")) begin
+      string line;
+      vector_cycle++;
+      line = $sformatf("VECTOR %0d %0.3f %b %b %b", vector_cycle, $realtime, core_rst_n, ring_rst_n, scan_en);
+      for (int k = 0; k < PIPES; k++) begin
+        line = {line, $sformatf(" %b %08h %03h %b %b %03h %03h %b", p_req_valid[k], p_req_addr[k], p_req_tag[k],
+                                p_req_ready[k], p_rsp_valid[k], p_rsp_hop[k], p_rsp_tag[k], p_rsp_miss[k])};
+      end
+      line = {line, $sformatf(" %b %04h %b %04h", ring_in_valid, ring_in_data, ring_out_valid, ring_out_data)};
+      $display("%s", line);
+    end
+  end
+
+  // Pipe k cycles through A, ~A, B and ~B on banks k and k+4, rows r and ~r,
+  // as the vector set in tests/cases gives them.
   task automatic run_virus();
     logic [31:0] addresses[PIPES][4];
-    logic [7:0] row;
-    logic [7:0] row_inverse;
+    logic [11:0] tags[PIPES][4];
     real start_ns;
     int start_count[PIPES];
-    start_run(16'h2A00);
-    row = 8'h5A;
-    row_inverse = ~row;
-    for (int k = 0; k < PIPES; k++) begin
-      logic [31:0] a;
-      logic [31:0] b;
-      logic [255:0] word_a;
-      logic [255:0] word_b;
-      logic [39:0] pivots[PIVOTS];
-      a = {3'(k), 10'b1010011010, 19'h2AAAA};
-      b = a ^ 32'h0020_0000;
-      addresses[k][0] = a;
-      addresses[k][1] = ~a;
-      addresses[k][2] = b;
-      addresses[k][3] = ~b;
-
-      // The complement of each word is a usable bucket too: pivots 0 to 2
-      // are valid in the word, and 3 to 5 in its complement.
-      pivots[0] = pivot(19'h00000, 0, 12'(12'h0A5 + k));
-      pivots[1] = pivot(19'h2AAAA, 19, 12'(12'hA5A - k));
-      pivots[2] = pivot(19'h2A000, 9, 12'(12'h3C3 + k));
-      pivots[3] = ~pivot(19'h2AAAA, 19, 12'(12'h5A5 + k));
-      pivots[4] = ~pivot(19'h00000, 0, 12'(12'hC3C - k));
-      pivots[5] = ~pivot(19'h2A000, 7, 12'(12'h0F0 + k));
-      word_a = bucket_of(pivots, 16'hA5A5);
-      pivots[1] = pivot(19'h55555, 19, 12'(12'h5A0 + k));
-      pivots[2] = pivot(19'h55000, 9, 12'(12'h0C3 + k));
-      pivots[3] = ~pivot(19'h55555, 19, 12'(12'hA50 - k));
-      pivots[5] = ~pivot(19'h55000, 7, 12'(12'hF0F - k));
-      word_b = bucket_of(pivots, 16'h5A5A);
-      ring.bucket_write(pointer_of(k, row), word_a);
-      ring.bucket_write(pointer_of(k, row_inverse), ~word_a);
-      ring.bucket_write(pointer_of(k + 4, row), word_b);
-      ring.bucket_write(pointer_of(k + 4, row_inverse), ~word_b);
-      point_at(int'(addresses[k][0][31:19]), pointer_of(k, row));
-      point_at(int'(addresses[k][2][31:19]), pointer_of(k, row_inverse));
-      point_at(int'(addresses[k][1][31:19]), pointer_of(k + 4, row));
-      point_at(int'(addresses[k][3][31:19]), pointer_of(k + 4, row_inverse));
-    end
-    ring.enable();
+    release_resets();
+    load_virus_table();
     ring.sync();
+    load_virus_lookups(addresses, tags);
+    if (failures > 0) begin
+      finish_run();
+    end
     cycles(20);
 
     for (int step = 0; step < 3400; step++) begin
       for (int k = 0; k < PIPES; k++) begin
-        push_lookup(k, addresses[k][step % 4]);
+        push_tagged(k, addresses[k][step % 4], tags[k][step % 4]);
       end
     end
     cycles(200);
     start_ns = $realtime;
     snapshot(start_count);
+    fork
+      begin
+        @(negedge core_clk);
+        vector_window = 1'b1;
+        repeat (3000) @(negedge core_clk);
+        vector_window = 1'b0;
+      end
+    join_none
     cycles(3000);
     for (int k = 0; k < PIPES; k++) begin
       $display("virus: pipe %0d accepted %0d lookups in 3000 cycles", k, accepted[k] - start_count[k]);
@@ -768,6 +907,12 @@ module celaeno_lpm_tb;
     $display("FIGURE virus_from_ns %0.1f", start_ns);
     $display("FIGURE virus_to_ns %0.1f", $realtime);
     drain(2000);
+    for (int k = 0; k < PIPES; k++) begin
+      if (deep_accepted[k] != presented[k] || presented[k] != 3400) begin
+        fail($sformatf("virus: pipe %0d had %0d deep results of %0d, expected 3400 deep", k, deep_accepted[k],
+                       presented[k]));
+      end
+    end
     finish_run();
   endtask
 
@@ -1226,6 +1371,33 @@ module celaeno_lpm_tb;
       expect_register(REG_LAST_SEQ, ring.sequence_of(ring.last_order()), "LAST_SEQ after a packet at ring release");
     end
 
+    // Ring resets of the minimum length, shorter ones, and short ones right
+    // after another. The command FIFO's own reset outlasts the node's, so the
+    // first packet that the node can handle after each of them is dropped
+    // with reason 3, or lost while the node resynchronizes. A short reset that
+    // comes while the FIFOs still finish the handshake of the one before must
+    // not be lost.
+    for (int round = 0; round < 6; round++) begin
+      int first_length[6] = '{3, 2, 1, 3, 3, 3};
+      int second_length[6] = '{0, 0, 0, 1, 2, 1};
+      int spacing[6] = '{0, 0, 0, 0, 0, 1};
+      logic [15:0] value;
+      ring.idle(20);
+      pulse_ring_reset(first_length[round]);
+      if (second_length[round] > 0) begin
+        repeat (spacing[round]) @(negedge ring_clk);
+        pulse_ring_reset(second_length[round]);
+      end
+      repeat (2) @(negedge ring_clk);
+      ring.send_wait('{{OP_READ, 4'b0000, 4'd0, 4'd0}, {8'h00, REG_ID}});
+      if (ring.last_outcome == ring.TAKEN) begin
+        fail($sformatf("READ taken right after a ring reset of %0d cycles%s", first_length[round],
+                       second_length[round] > 0 ? $sformatf(" and one of %0d", second_length[round]) : ""));
+      end
+      ring.idle(20);
+      expect_register(REG_ID, 16'h4C50, "ID after short ring resets");
+    end
+
     // DR-4 and R-4: ring reset at every word of a local and of a passing
     // packet. The payload holds a SET SEQUENCE and a CLEAR that would run if
     // a tail were taken for a packet.
@@ -1367,6 +1539,186 @@ module celaeno_lpm_tb;
     end
     drain(1000);
     expect_register(REG_STATUS, 16'h0019, "STATUS after BIST and ENABLE");
+    finish_run();
+  endtask
+
+  // Faults planted in the macro models. Engines 0 to 3 are the partitions'
+  // L1 engines and engine 4 is the banks' engine.
+  typedef struct {
+    int engine;
+    int macro;
+    bit coupling;
+    int row;
+    int aggressor;
+    int bit_index;
+    bit value;
+  } planted_fault_t;
+
+  localparam int L1_MACROS = 32;
+  localparam int BANKS = 8;
+
+  // March C- is ten operations on each of 256 words.
+  localparam int MARCH_CYCLES = 2560;
+
+  // The pipes are not ready from the start of BIST START until the queued
+  // ENABLE has run. Besides the March C- run, that covers the drain check,
+  // the engines' start and result registers, the sequencer and the 8 cycles
+  // that ENABLE may take.
+  localparam int BIST_OVERHEAD = 24;
+
+  function automatic planted_fault_t stuck_bit(int engine, int macro, int row, int bit_index, bit value);
+    return '{engine, macro, 1'b0, row, 0, bit_index, value};
+  endfunction
+
+  // With the aggressor below the victim, only the last element of March C-
+  // finds it, and with word 255 as the victim only the last read of the run.
+  function automatic planted_fault_t coupled_bit(int engine, int macro, int victim, int aggressor, int bit_index);
+    return '{engine, macro, 1'b1, victim, aggressor, bit_index, 1'b1};
+  endfunction
+
+  task automatic plant_faults(planted_fault_t faults[$]);
+    for (int number = 0; number < L1_MACROS; number++) begin
+      fakeram_256x64_faults::kind[number] = fakeram_256x64_faults::NONE;
+    end
+    for (int number = 0; number < BANKS; number++) begin
+      fakeram7_256x256_faults::kind[number] = fakeram7_256x256_faults::NONE;
+    end
+    foreach (faults[i]) begin
+      if (faults[i].engine < PIPES) begin
+        int number;
+        number = 8 * faults[i].engine + faults[i].macro;
+        fakeram_256x64_faults::kind[number] = faults[i].coupling ? fakeram_256x64_faults::COUPLING
+                                                                 : fakeram_256x64_faults::STUCK;
+        fakeram_256x64_faults::address[number] = faults[i].row;
+        fakeram_256x64_faults::aggressor[number] = faults[i].aggressor;
+        fakeram_256x64_faults::bit_index[number] = faults[i].bit_index;
+        fakeram_256x64_faults::value[number] = faults[i].value;
+      end else begin
+        fakeram7_256x256_faults::kind[faults[i].macro] = faults[i].coupling ? fakeram7_256x256_faults::COUPLING
+                                                                            : fakeram7_256x256_faults::STUCK;
+        fakeram7_256x256_faults::address[faults[i].macro] = faults[i].row;
+        fakeram7_256x256_faults::aggressor[faults[i].macro] = faults[i].aggressor;
+        fakeram7_256x256_faults::bit_index[faults[i].macro] = faults[i].bit_index;
+        fakeram7_256x256_faults::value[faults[i].macro] = faults[i].value;
+      end
+    end
+  endtask
+
+  // Every planted fault is one that March C- finds, so an engine fails when
+  // one of its macros has a fault and names the lowest such macro.
+  task automatic expected_bist(planted_fault_t faults[$], output logic [15:0] failed, output logic [15:0] macros);
+    int lowest[5] = '{default: 8};
+    foreach (faults[i]) begin
+      if (faults[i].macro < lowest[faults[i].engine]) begin
+        lowest[faults[i].engine] = faults[i].macro;
+      end
+    end
+    failed = '0;
+    macros = '0;
+    for (int engine = 0; engine < 5; engine++) begin
+      if (lowest[engine] < 8) begin
+        failed[engine] = 1'b1;
+        macros[3*engine +: 3] = 3'(lowest[engine]);
+      end
+    end
+  endtask
+
+  // One BIST run with ENABLE queued behind it, on enabled and idle pipes
+  task automatic bist_round(string label, planted_fault_t faults[$]);
+    int l1_writes[L1_MACROS];
+    int l1_reads[L1_MACROS];
+    int bank_writes[BANKS];
+    int bank_reads[BANKS];
+    int gaps;
+    int low;
+    int walks;
+    logic [15:0] failed;
+    logic [15:0] macros;
+    plant_faults(faults);
+    l1_writes = fakeram_256x64_faults::writes;
+    l1_reads = fakeram_256x64_faults::reads;
+    bank_writes = fakeram7_256x256_faults::writes;
+    bank_reads = fakeram7_256x256_faults::reads;
+    gaps = gap_start.size();
+    ring.bist_start();
+    ring.enable();
+    ring.sync();
+    cycles(20);
+
+    // run length at the pipe ports
+    low = 0;
+    if (gap_start.size() != gaps + 1) begin
+      fail($sformatf("%s: %0d stretches of pipes not ready around one BIST run", label, gap_start.size() - gaps));
+    end else begin
+      low = int'((gap_end[gaps] - gap_start[gaps]) / period_ns + 0.5);
+      if (low < MARCH_CYCLES || low > MARCH_CYCLES + BIST_OVERHEAD) begin
+        fail($sformatf("%s: pipes not ready for %0d cycles around BIST, expected %0d to %0d", label, low, MARCH_CYCLES,
+                       MARCH_CYCLES + BIST_OVERHEAD));
+      end
+    end
+
+    // Each engine walks its macros once: 1,280 writes and 1,280 reads each.
+    walks = 0;
+    for (int number = 0; number < L1_MACROS + BANKS; number++) begin
+      int writes;
+      int reads;
+      if (number < L1_MACROS) begin
+        writes = fakeram_256x64_faults::writes[number] - l1_writes[number];
+        reads = fakeram_256x64_faults::reads[number] - l1_reads[number];
+      end else begin
+        writes = fakeram7_256x256_faults::writes[number - L1_MACROS] - bank_writes[number - L1_MACROS];
+        reads = fakeram7_256x256_faults::reads[number - L1_MACROS] - bank_reads[number - L1_MACROS];
+      end
+      if (writes == MARCH_CYCLES / 2 && reads == MARCH_CYCLES / 2) begin
+        walks++;
+      end else begin
+        fail($sformatf("%s: %s %0d saw %0d writes and %0d reads in the BIST run", label,
+                       number < L1_MACROS ? "L1 macro" : "bank", number < L1_MACROS ? number : number - L1_MACROS,
+                       writes, reads));
+      end
+    end
+
+    // results
+    expected_bist(faults, failed, macros);
+    expect_register(REG_STATUS, failed == '0 ? 16'h0019 : 16'h0009, $sformatf("%s: STATUS", label));
+    expect_register(REG_BIST_FAIL, failed, $sformatf("%s: BIST_FAIL", label));
+    expect_register(REG_BIST_MACRO, macros, $sformatf("%s: BIST_MACRO", label));
+    $display("%s: %0d faults, BIST_FAIL %02h and BIST_MACRO %04h expected, %0d of 40 macros walked once, ready low for %0d cycles",
+             label, faults.size(), failed, macros, walks, low);
+  endtask
+
+  task automatic run_bist_fault();
+    planted_fault_t faults[$];
+    start_run(16'hA000);
+    ring.enable();
+    ring.sync();
+    cycles(20);
+
+    // Every engine fails, and the second run gives each engine the
+    // complement of its first macro number. In one of the two, each engine's
+    // lowest failing macro has a coupling fault that only its last read finds.
+    faults = '{coupled_bit(0, 5, 255, 8'h80, 9), stuck_bit(0, 7, 8'h33, 60, 1'b0),
+               stuck_bit(1, 2, 8'h00, 0, 1'b1), coupled_bit(1, 6, 255, 8'h40, 22),
+               coupled_bit(2, 6, 255, 8'h01, 63),
+               stuck_bit(3, 1, 8'hFF, 31, 1'b0),
+               coupled_bit(4, 3, 255, 8'h10, 200), stuck_bit(4, 7, 8'h5A, 255, 1'b1)};
+    bist_round("every engine failing", faults);
+    faults = '{stuck_bit(0, 2, 8'h81, 33, 1'b1),
+               coupled_bit(1, 5, 255, 8'h00, 15),
+               stuck_bit(2, 1, 8'h7F, 1, 1'b0), coupled_bit(2, 4, 255, 8'hC0, 40),
+               coupled_bit(3, 6, 255, 8'hFE, 48),
+               stuck_bit(4, 4, 8'h00, 0, 1'b0), coupled_bit(4, 6, 255, 8'h02, 129)};
+    bist_round("complementary macro numbers", faults);
+
+    // one engine alone, at macro 0
+    faults = '{coupled_bit(2, 0, 255, 8'h7E, 0)};
+    bist_round("partition 2 alone", faults);
+    faults = '{stuck_bit(4, 0, 8'hA5, 77, 1'b1)};
+    bist_round("banks alone", faults);
+
+    // A clean run clears the results of the last one.
+    faults.delete();
+    bist_round("no fault", faults);
     finish_run();
   endtask
 

@@ -22,6 +22,7 @@ package tb_lpm_model;
   localparam logic [7:0] REG_LAST_SEQ = 8'h01;
   localparam logic [7:0] REG_STATUS = 8'h02;
   localparam logic [7:0] REG_BIST_FAIL = 8'h03;
+  localparam logic [7:0] REG_BIST_MACRO = 8'h04;
   localparam logic [7:0] REG_SEQ_ERRORS = 8'h05;
   localparam logic [7:0] REG_FRAME_ERRORS = 8'h06;
   localparam logic [7:0] REG_RSP_COUNT = 8'h08;
@@ -570,6 +571,11 @@ package tb_lpm_model;
     offer_addr[pipe].push_back(addr);
     offer_tag[pipe].push_back(12'(next_tag[pipe]));
     next_tag[pipe] = (next_tag[pipe] * 5 + 1) % 4096;
+  endfunction
+
+  function automatic void push_tagged(int pipe, logic [31:0] addr, logic [11:0] tag);
+    offer_addr[pipe].push_back(addr);
+    offer_tag[pipe].push_back(tag);
   endfunction
 
   function automatic void drop_offers();

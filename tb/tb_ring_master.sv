@@ -50,6 +50,7 @@ module tb_ring_master (
   bit armed = 1'b0;
   real core_fall_time = 0.0;
   real core_rise_time = -1000.0;
+  real ring_rise_time = -1000.0;
   int reset_epoch = 0;
 
   // the word sampled at the previous edge
@@ -117,6 +118,10 @@ module tb_ring_master (
 
   always @(posedge core_rst_n) begin
     core_rise_time = $realtime;
+  end
+
+  always @(posedge ring_rst_n) begin
+    ring_rise_time = $realtime;
   end
 
   always @(posedge ring_clk) begin
@@ -192,11 +197,13 @@ module tb_ring_master (
       pair_answered = 1'b0;
       // Reset reaches the node over synchronizers, so only a reset that has
       // been low for five ring cycles must drop, and reason 3 may linger for
-      // twelve after release.
+      // twelve after release. After a ring reset the FIFO's own reset
+      // outlasts the node's, and one that follows another closely waits for
+      // the first handshake to end, so we allow reason 3 for sixteen cycles.
       head_high_ns = core_rst_n ? $realtime - core_rise_time : 0.0;
       if (!core_rst_n && $realtime - core_fall_time >= 20.0) begin
         head_core = 2;
-      end else if (!core_rst_n || $realtime - core_rise_time < 48.0) begin
+      end else if (!core_rst_n || $realtime - core_rise_time < 48.0 || $realtime - ring_rise_time < 64.0) begin
         head_core = 1;
       end else begin
         head_core = 0;
@@ -319,7 +326,8 @@ module tb_ring_master (
       end else if (reason == 2'd0 || reason == 2'd1) begin
         fail($sformatf("header %04h dropped with reason %0d", head_in, reason));
       end else if (reason == 2'd3 && head_core == 0) begin
-        fail($sformatf("header %04h dropped for core reset, with core_rst_n high for %0.1f ns", head_in, head_high_ns));
+        fail($sformatf("header %04h dropped for a reset, with core_rst_n high for %0.1f ns and ring_rst_n for %0.1f ns",
+                       head_in, head_high_ns, head_time - ring_rise_time));
       end else if (reason == 2'd2 && head_core == 2) begin
         fail($sformatf("header %04h dropped for a full FIFO while the core domain was in reset", head_in));
       end
