@@ -172,14 +172,25 @@ module lpm_spine
   // BIST-active copies
   // Each bank keeps its own copy of the BIST-active register, loaded from the same next
   // value. The spine's and the control's resets leave the core reset's synchronizer in the
-  // same cycle, so every copy equals bist_active in every cycle.
+  // same cycle, so every copy equals bist_active in every cycle after a reset. Gate-level
+  // runs start from random register values, so the check waits for eight reset cycles.
+`ifndef SYNTHESIS
+  logic [3:0] reset_cycles = '0;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n && !reset_cycles[3]) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+  end
+
   always @(posedge core_clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_cycles[3]) begin
       for (int b = 0; b < BANKS; b++) begin
         assert (bank_bist_active[b] == bist_active)
         else $error("bank %0d's BIST-active copy differs from the engine's register", b);
       end
     end
   end
+`endif
 
 endmodule

@@ -1,5 +1,60 @@
 # Top power grid from the M9 bumps down to the rows, banks and partitions
 
+# Strip rows
+# tapcell drops rows under 14 um, and beside each partition the west and east strips leave
+# only 5.6 um past the 2 um halo. The port buffers there then stood up to 70 um from their
+# pins. Each strip gets its rows back, with a tap at either end.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set halo [expr {2 * [$block getDbUnitsPerMicron]}]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set tap [[ord::get_db] findMaster $::env(TAP_CELL)]
+set templates {}
+foreach row [$block getRows] {
+  dict set templates [[$row getBBox] yMin] [$row getOrient]
+}
+set added 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "lpm_pipe"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] - [$core xMin] < [$core xMax] - [$box xMax]} {
+    set left [$core xMin]
+    set right [expr {[$box xMin] - $halo}]
+  } else {
+    set left [expr {[$core xMin] + (([$box xMax] + $halo - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
+    set right [$core xMax]
+  }
+  set sites [expr {($right - $left) / $site_width}]
+  foreach y [lsort -integer [dict keys $templates]] {
+    if {$y < [$box yMin] || $y + [$site getHeight] > [$box yMax]} {
+      continue
+    }
+    set taken 0
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box yMin] == $y && [$row_box xMin] < $right && $left < [$row_box xMax]} {
+        set taken 1
+      }
+    }
+    if {$taken} {
+      continue
+    }
+    set orient [dict get $templates $y]
+    set row [odb::dbRow_create $block "STRIP_ROW_$added" $site $left $y $orient HORIZONTAL $sites $site_width]
+    foreach x [list $left [expr {$left + ($sites * $site_width) - [$tap getWidth]}]] {
+      set cell [odb::dbInst_create $block $tap "STRIP_TAP_${added}_$x"]
+      $cell setOrient $orient
+      $cell setLocation $x $y
+      $cell setPlacementStatus FIXED
+    }
+    incr added
+  }
+}
+utl::info FLW 40 "$added strip rows beside the partitions"
+
 # Supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
