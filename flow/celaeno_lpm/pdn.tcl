@@ -48,7 +48,7 @@ foreach inst [$block getInsts] {
       set cell [odb::dbInst_create $block $tap "STRIP_TAP_${added}_$x"]
       $cell setOrient $orient
       $cell setLocation $x $y
-      $cell setPlacementStatus FIXED
+      $cell setPlacementStatus FIRM
     }
     incr added
   }
