@@ -268,16 +268,77 @@ include $(LEVEL_RULES)
 endif
 
 # Views for the level above
-# Each corner's timing model is written in a session of its own.
+# The netlists, abstract and parasitics come from the final database first, because the
+# timing models and the constraints of each mode are read on those parasitics. Each
+# corner's model and each mode's constraints take a session of their own. Every view is
+# then read back by a tool that uses it.
 VIEWS_DIR := $(OUT)/views
-stage-views: $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib $(VIEWS_DIR)/$(DESIGN_NAME)_fast.lib
-	@true
+VIEW_CORNERS := slow fast
+VIEW_MODES := func shift bist
+VIEW_SDC_DIR ?= constraints
+VIEW_NAME := $(VIEWS_DIR)/$(DESIGN_NAME)
+VIEW_FINAL := $(VIEW_NAME).lef $(VIEW_NAME).v $(VIEW_NAME)_pg.v $(VIEW_CORNERS:%=$(VIEW_NAME)_%.spef)
+VIEW_FILES := $(VIEW_NAME).gds $(VIEW_FINAL) $(VIEW_CORNERS:%=$(VIEW_NAME)_%.lib) $(VIEW_MODES:%=$(VIEW_NAME)_%.sdc)
+VIEW_READS := $(VIEW_MODES:%=$(REPORTS_DIR)/7_views_%.txt) \
+  $(addprefix $(REPORTS_DIR)/7_views_,macro.txt supplies.txt gds.txt)
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_fast.lib: $(STAMPS)/route flow/scripts/views.tcl $(SDC_FLOW)
-	@echo "$(LEVEL): fast view"
-	$(call run,VIEW_CORNER=fast $(OPENROAD) flow/scripts/views.tcl,7_views_fast)
-
-$(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib: $(STAMPS)/route flow/scripts/views.tcl $(SDC_FLOW)
-	@echo "$(LEVEL): slow view and abstract"
-	$(call run,VIEW_CORNER=slow $(OPENROAD) flow/scripts/views.tcl,7_views_slow)
+# The top reads each partition's own views in place of the abstract it was built on.
+ifdef PIPE_ABSTRACT
+PARTITION_VIEWS := $(BUILD)/lpm_pipe/views
+export VIEW_PARTITIONS := lpm_pipe
+else
+export VIEW_PARTITIONS :=
 endif
+view_of = $(if $(PARTITION_VIEWS),$(subst $(PIPE_ABSTRACT)/,$(PARTITION_VIEWS)/,$(1)),$(1))
+export VIEW_MACRO_LEFS := $(call view_of,$(MACRO_LEFS))
+export VIEW_MACRO_SLOW_LIBS := $(call view_of,$(MACRO_SLOW_LIBS))
+export VIEW_MACRO_FAST_LIBS := $(call view_of,$(MACRO_FAST_LIBS))
+VIEW_PARTITION_FILES := $(if $(PARTITION_VIEWS),$(filter $(PARTITION_VIEWS)/%,$(VIEW_MACRO_LEFS) $(VIEW_MACRO_SLOW_LIBS) $(VIEW_MACRO_FAST_LIBS)))
+
+stage-views: $(VIEW_FILES) $(VIEW_READS)
+	@sed 's/^/  /' $(VIEW_READS)
+
+$(VIEW_NAME).gds: $(STAMPS)/route
+	@mkdir -p $(@D)
+	cp $(OUT)/6_final.gds $@
+
+$(VIEW_FINAL) &: $(STAMPS)/route flow/scripts/views_final.tcl
+	@mkdir -p $(VIEWS_DIR) $(LOG_DIR) $(REPORTS_DIR)
+	@echo "$(LEVEL): abstract, netlists and parasitics"
+	$(call run,$(OPENROAD) flow/scripts/views_final.tcl,7_views_final)
+
+$(VIEW_NAME)_%.lib: $(VIEW_NAME)_%.spef flow/scripts/views.tcl $(SDC_FLOW)
+	@echo "$(LEVEL): $* timing model"
+	$(call run,VIEW_CORNER=$* $(OPENROAD) flow/scripts/views.tcl,7_views_$*)
+
+$(VIEW_NAME)_%.sdc: $(VIEW_SDC_DIR)/$(DESIGN_NAME)_%.sdc $(SDC_FLOW) $(VIEW_CORNERS:%=$(VIEW_NAME)_%.spef) \
+    flow/scripts/views_sdc.tcl
+	@echo "$(LEVEL): $* constraints"
+	$(call run,VIEW_MODE=$* VIEW_SDC=$< $(OPENROAD) flow/scripts/views_sdc.tcl,7_views_$*)
+
+# Read-back
+$(REPORTS_DIR)/7_views_%.txt: $(VIEW_NAME).v $(VIEW_NAME)_%.sdc $(VIEW_CORNERS:%=$(VIEW_NAME)_%.spef) \
+    $(VIEW_PARTITION_FILES) $(OUT)/6_final.def flow/scripts/views_read.tcl
+	@echo "$(LEVEL): $* views read back"
+	$(call run,VIEW_MODE=$* $(OPENROAD) flow/scripts/views_read.tcl,7_views_read_$*)
+
+$(REPORTS_DIR)/7_views_macro.txt: $(VIEW_NAME).lef $(VIEW_CORNERS:%=$(VIEW_NAME)_%.lib) $(VIEW_NAME)_func.sdc \
+    flow/scripts/views_read_macro.tcl
+	@echo "$(LEVEL): abstract and timing models read back"
+	$(call run,$(OPENROAD) flow/scripts/views_read_macro.tcl,7_views_read_macro)
+
+$(REPORTS_DIR)/7_views_supplies.txt: $(VIEW_NAME)_pg.v $(VIEW_PARTITION_FILES) flow/scripts/views_read_supplies.tcl
+	@echo "$(LEVEL): netlist with supplies read back"
+	$(call run,$(OPENROAD) flow/scripts/views_read_supplies.tcl,7_views_read_supplies)
+
+$(REPORTS_DIR)/7_views_gds.txt: $(VIEW_NAME).gds $(VIEW_NAME).lef scripts/views_read_gds.py
+	@echo "$(LEVEL): GDS read back"
+	$(call run,$(PYTHON) scripts/views_read_gds.py $< $(VIEW_NAME).lef $@ $(DESIGN_NAME) '$(BLACK_BOX_CELLS)',7_views_read_gds)
+endif
+
+# Hand-off views of both levels, each read back. The top's read-back needs the
+# partition's views.
+.PHONY: views
+views:
+	@$(MAKE) --no-print-directory lpm_pipe-views
+	@$(MAKE) --no-print-directory celaeno_lpm-views

@@ -1,0 +1,415 @@
+Celaeno-LPM integration notes
+=============================
+
+Celaeno-LPM is hardened as one square block, ``celaeno_lpm``, which holds four
+copies of the hardened partition ``lpm_pipe`` and eight bucket banks. The
+chip places four of these blocks, one per quadrant. This page gives what the
+chip team needs to place, power, clock, time and test the block. The ports and
+their behaviour are in :doc:`interface`, and the reasons behind the sizes are
+in :doc:`specification`.
+
+The block is not signed off yet. Every figure below names the run that
+produced it, and the figures are kept in one table at the end of this page,
+so they can be updated in one place as new runs land.
+
+Outline and pins
+----------------
+
+The top is 344.79 um square and routes its signals on M2 to M7. M8 and M9
+carry its power grid. The views' LEF abstract blocks M1 to M9 over the
+whole outline, so the chip routes nothing across the block and reaches it
+only at its pins. The floorplan is drawn in "Floorplan" in
+:doc:`specification`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Pins
+     - Layer
+     - Place
+   * - ``p0_*``, ``p1_*``
+     - M4
+     - west edge, each level with the partition pin that it feeds
+   * - ``p2_*``, ``p3_*``
+     - M4
+     - east edge, in the same way
+   * - ``core_clk``, ``core_rst_n``
+     - M5
+     - north edge at the northeast corner, over the corner of the edge
+       strips
+   * - ``scan_in``, ``scan_out``, ``ring_*``, ``ring_clk``, ``ring_rst_n``,
+       ``scan_en``
+     - M5
+     - south edge, between the outer edges of the bank columns. From west
+       to east: chains 0 to 7, the ring input, ``ring_clk``, ``ring_rst_n``,
+       the ring output, ``scan_en``, chains 16 to 26 and chains 8 to 15
+   * - ``VDD``, ``VSS``
+     - M9
+     - bump pads, see below
+
+The chip's ingress pipes 0 and 1 therefore meet the block on its west edge
+and pipes 2 and 3 on its east edge, and the ring and the scan chains come in
+from the south.
+
+Power
+-----
+
+Bumps at a 50 um pitch cover the die on M9, VDD and VSS alternating as on a
+checkerboard. The 7 by 7 grid is centred, with bump centres at 22.395 um plus
+multiples of 50 um in both directions and a VDD bump at the southwest
+corner, so the block has 25 VDD and 24 VSS bumps. Each bump is a 16 um pad
+over two whole M9 straps of its net, and the LEF gives each pad as a pin
+with those two strap pieces. The block has no other supply pins. Inside, M9
+and M8 straps spread the current, M7 straps land on each partition's M6
+supply pins, and a full M1 to M6 grid covers the spine.
+
+Static drop is specified at 3% per rail at 1.25 times the virus power, so
+2.4% at the virus power itself. The block uses all of it from its bumps
+inward. The top level may drop 2.0% and each partition 0.4% more, as
+``ir_drop_pct`` in ``signoff/celaeno_lpm.limits.toml`` and
+``signoff/lpm_pipe.limits.toml``. The block's sign-off feeds every bump at
+exactly the supply, so the chip's grid and package must deliver each bump at
+the nominal supply with their own drop budgeted separately. The virus power
+and the drops measured so far are in the figures table.
+
+Clocks
+------
+
+``core_clk`` enters at the northeast corner from the chip's clock spine. The
+block's tree runs along the north strip and down the spine, with a branch of
+its own to each partition (see "Clocking" in :doc:`specification`). The chip
+must drive ``core_clk`` so that the registers of its ingress pipes see the
+same insertion delay as the block's registers, because every pipe port
+budget counts from the mean clock arrival at the block's own registers. The
+table gives that mean at each corner, and the flat insertion over all 40
+macros and every register of both levels.
+
+``ring_clk`` enters on the south edge and reaches only the ring node and the
+ring side of the two FIFOs. The ring master's registers should match the
+``ring_clk`` mean arrival in the table in the same way, although the 1.6 ns
+ring budget leaves much more room.
+
+Both clocks are asynchronous to each other and to everything else. Every
+crossing inside the block goes through its own synchronizers, so the chip
+needs no clock relation between them.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are active low and asynchronous. Each is
+synchronized in its own domain by two flops, assertion and release alike,
+and every register behind them has a synchronous reset, so the clock of a
+domain must run while its reset is low. Each reset must stay low for at
+least three cycles of its own clock (2.5 ns for ``core_clk``, 12 ns for
+``ring_clk``). Their order is free, because each asynchronous FIFO is held until
+both sides have seen a reset and both have been released (see "Resets" in
+:doc:`specification`).
+
+At power-up we assert both resets with both clocks running and release them
+in either order. The ring master then sends SET SEQUENCE, reads LAST_SEQ
+back, runs BIST if wanted, loads the tables and sends ENABLE. The pipes
+stay not ready until that ENABLE.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset alone
+     - What the ports show
+   * - core
+     - From the fourth ``core_clk`` edge after ``core_rst_n`` is sampled low,
+       at the same edge in the top and all four partitions, ``pK_req_ready``
+       and ``pK_rsp_valid`` are low, and every lookup not yet answered is
+       lost. Tables and LAST_SEQ are kept. The ring keeps forwarding, and
+       packets for this unit come back dropped with reason 3 until about
+       three ``ring_clk`` cycles after release. After release the pipes
+       stay not ready until ENABLE.
+   * - ring
+     - ``ring_out_valid`` is low while the node is in reset and after it,
+       until an idle word has been seen on ``ring_in_valid``. Packets then
+       pass normally. A packet cut by the reset is lost whole, and commands
+       already complete in the core domain still execute. Lookups go on.
+
+The full rules, with the corner cases at each port, are in "Reset of the
+core domain alone" and "Reset of the ring domain alone" in
+:doc:`interface`.
+
+Port budgets
+------------
+
+The chip's side of each port path gets the budgets below, as input and
+output delay counted from the mean clock arrival at the block's registers.
+Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output drives
+10 fF in the block's constraints, so the chip's driver must be at least that
+strong and its load no larger.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Ports
+     - Outside the block
+     - Note
+   * - ``pK_req_*``, ``pK_rsp_*``
+     - 375 ps
+     - against ``core_clk``, with a buffer at each port in the block's edge
+       strip
+   * - ``ring_in_*``, ``ring_out_*``
+     - 1.6 ns
+     - against ``ring_clk``
+   * - ``scan_in``, ``scan_out``
+     - 375 ps
+     - against the chain's clock, in every mode
+   * - ``scan_en``
+     - a whole cycle
+     - static, held by the mode (see Scan)
+   * - ``core_rst_n``, ``ring_rst_n``
+     - asynchronous
+     - the block bounds the wire to its synchronizer to 833 ps
+
+The budgets inside the block, and how the partition's own port budgets
+follow from these, are derived in "Timing targets" in :doc:`specification`.
+
+Scan
+----
+
+Every flop is a scan flop except the first stages of the synchronizers and
+the reset synchronizers. The block has 27 chains, each in one clock domain.
+A chain runs from ``scan_in[n]`` to ``scan_out[n]``, and the chains of a
+partition pass straight through the top to its pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 20 30
+
+   * - Chains
+     - Where
+     - Clock
+     - Flops a chain (run S4)
+   * - 0 to 15
+     - ``u_pipeK`` has 4K to 4K+3
+     - ``core_clk``
+     - 312
+   * - 16 to 24
+     - top
+     - ``core_clk``
+     - 722
+   * - 25
+     - top
+     - ``core_clk``
+     - 720
+   * - 26
+     - top, ring side
+     - ``ring_clk``
+     - 683
+
+The block has no test mode pin. To shift, both clocks run at 100 MHz with
+``scan_en`` held at 1. The clock gates take ``scan_en`` as their test
+enable, so every gated clock runs during shift. Capture is a cycle with
+``scan_en`` at 0, and the ``func`` constraints time it up to 1.2 GHz. The
+sign-off modes hold ``scan_en`` by case analysis, so sign-off does not time
+it, and the flow gives its tree a whole core cycle. It should therefore
+change only with at least one shift cycle (10 ns) to the next clock edge.
+The longest chain takes 7.2 us to load at 100 MHz.
+
+Note that in the current database the second stages of both reset
+synchronizers sit on chains 22 and 26, which the stitch has kept off since
+commit d55d813 (see ``signoff/pending``). The shift simulation passes on
+every chain either way.
+
+BIST
+----
+
+BIST runs from the ring and needs no test pin. The ring master sends BIST
+START (opcode 5). The block disables the pipes, waits until no lookup is in
+flight, then runs March C- on all 40 macros at once, with one engine in each
+partition for its eight L1 macros and one for the eight banks. A run takes
+10 x 256 = 2,560 ``core_clk`` cycles (2.1 us at 1.2 GHz) after the drain,
+and leaves every table at zero, so the tables must be loaded again and the
+pipes enabled with ENABLE. The ring master reads the result with READ and
+POLL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Address
+     - Register
+     - Result
+   * - 0x02
+     - STATUS
+     - bit 3 a run has completed since the last core reset, bit 4 it passed
+   * - 0x03
+     - BIST_FAIL
+     - bits 4:0, the engines that failed (0 to 3 the partitions, 4 the
+       banks)
+   * - 0x04
+     - BIST_MACRO
+     - the lowest failing macro of each engine, three bits each
+
+LAST_SEQ moves only when the run has finished, so the master can also poll
+LAST_SEQ to see the end. The register map is in "Registers" in
+:doc:`interface`.
+
+Views
+-----
+
+``make views`` writes the views of both levels into ``build/lpm_pipe/views``
+and ``build/celaeno_lpm/views``. It builds whatever of the flow is stale
+first, which takes hours from a clean checkout, and with current routed
+databases it runs only the view steps (18 minutes on four threads). Every
+view is then read back by a tool that uses it, and the read-back stops the
+make on a missing or empty view. Its results are in
+``build/LEVEL/reports/7_views_*.txt``. On the databases of runs S3 and S4,
+the top's read-back gave the setup and hold slack of S4 to the 0.1 ps in all
+three modes, with the partitions as their views, and the partition's stayed
+within 0.2 ps of S3 in ``func`` and ``bist``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - File
+     - Content
+     - Read back by
+   * - ``NAME.gds``
+     - final layout, the partitions' layout included in the top's
+     - KLayout, against the LEF outline
+   * - ``NAME.lef``
+     - abstract, with the used layers blocked over the outline
+     - OpenROAD, one instance placed and timed with the models
+   * - ``NAME_slow.lib``, ``NAME_fast.lib``
+     - timing models at SS and FF, each written in a session of its own
+     - as the LEF, and the partition's by the top's timing
+   * - ``NAME.v``, ``NAME_pg.v``
+     - final netlist, without and with supply pins, fill cells left out
+     - OpenROAD, the first placed from the final DEF and timed, the second
+       linked with every supply pin on its rail
+   * - ``NAME_slow.spef``, ``NAME_fast.spef``
+     - parasitics extracted from the final database
+     - OpenROAD timing of the netlist
+   * - ``NAME_func.sdc``, ``NAME_shift.sdc``, ``NAME_bist.sdc``
+     - each mode's constraints, written out flat
+     - OpenROAD timing of the netlist at both corners
+
+Some points to note when using them:
+
+* The kit's fakeram macros have a LEF abstract and a typical Liberty view
+  only. In the GDS they stay empty cells under the kit's names, as black
+  boxes to be replaced by the memories' own layout, so DRC and LVS of the
+  block cover everything but the macros' insides.
+* The kit has one set of extraction rules, so the slow and fast SPEF are the
+  same extraction. It is the one that sign-off uses, with the kit's via
+  resistances, and the views' SPEF matches sign-off's file in every line but
+  the date.
+* The SDC views come from ``constraints/`` through OpenSTA's ``write_sdc``.
+  The source files count the budgets from the mean clock arrival through the
+  sign-off command's helper, which a chip flow does not have. The views hold
+  the register that the helper chose as a reference pin instead, named as in
+  this netlist, so they are valid for this netlist only. The helper chose it
+  with both corners loaded, while sign-off chooses one for each corner, so
+  port paths can read a few ps apart from sign-off's. The comments and
+  written reasons of the exceptions stay in ``constraints/``.
+* With ``scan_en`` held at 1, OpenSTA turns off the rising arc of the kit's
+  clock gate (``ICGx4``), whose falling CLK to GCLK arc is conditional on
+  ENA + SE, and every gated register loses its clock in ``shift``. The
+  read-back holds the gates' SE pins at 0 by case analysis in every mode, as
+  the project's flat timing does, and a chip flow needs the same.
+* The timing models are written from the flow's constraints without a
+  driving cell on the clock ports, because the timing model would otherwise
+  count that cell's delay into every arc while the chip drives the pin from
+  its own tree. The models list ``VDD`` and ``VSS`` as inputs without arcs.
+* Time the models with propagated clocks. In a session that loaded both
+  corners with ideal clocks, OpenSTA took the slow model's clock latency out
+  of the fast model's clock-to-output (179.2 ps less 159.5 ps for the
+  partition).
+
+Estimates and what was not checked
+----------------------------------
+
+The fakeram Liberty files have a typical corner only. The macros' delays at
+SS and FF are therefore the typical ones with 10% of derate either way, both
+in sign-off and in the timing models, and every figure that runs through a
+macro is an estimate. The macro power for IR is the specification's
+estimate of 2.5 mW per ``fakeram_256x64`` and 8 mW per ``fakeram7_256x256``,
+which replaces the Liberty's own, so the virus power, the IR drops and their
+sum are estimates as well.
+
+The following was not checked: the timing models against flat timing of the
+layout (sign-off does not judge this, and the project's flat timing covers
+the two levels together instead), a typical-corner timing model, the block's
+behaviour with a chip-level clock tree in front of it, and the memories'
+layout. The top's fast model gives a longest clock tree path (177.8 ps) that
+is shorter than its shortest (217.7 ps), which is not explained yet. Those
+figures serve only ideal clocks, so the models should be timed with
+propagated clocks.
+
+The top's database of run S4 predates the BIST-active register copies of
+commit 8740b27, which ``constraints/celaeno_lpm_bist.sdc`` now names, so
+its ``bist`` SDC view stops on the missing registers. The views of S4 were
+therefore written with ``VIEW_SDC_DIR`` naming a copy of the constraints of
+commit d55d813, with which S4 ran. The next routed database needs no such
+copy.
+
+Virus vector set
+----------------
+
+.. note::
+
+   Placeholder. The virus vector set, its files in ``tests/cases/`` and the
+   ``make vectors`` target that writes them are still being defined, and
+   this section will describe their format and use.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Figure
+     - Value
+     - Run
+   * - top outline
+     - 344.79 x 344.79 um (118,880 um2)
+     - S4
+   * - partition outline
+     - 86.886 x 143.64 um (12,480 um2)
+     - S3
+   * - power at the virus workload, typical corner
+     - 185.95 mW, with each partition at 24.37 mW and each bank at 8 mW
+     - S4, S3
+   * - static IR drop, top, at virus power
+     - 1.19% on VDD and VSS (8.36 mV worst), limit 2.0%
+     - S4
+   * - static IR drop, partition, at virus power
+     - 0.222%, limit 0.4%
+     - S2
+   * - IR drop of both levels added
+     - 1.107% at worst (``u_pipe2``, VDD), 1.384% at 1.25 times, limit 2.4%
+     - S4
+   * - ``core_clk`` mean arrival at the top's registers (port budget
+       reference)
+     - 390.2 ps SS, 299.3 ps TT, 248.3 ps FF
+     - S4
+   * - ``core_clk`` flat insertion, every register and macro of both levels
+     - 358.4 to 433.7 ps SS (mean 400.9), 231.0 to 287.3 ps FF (mean
+       257.1), limit 595 ps
+     - S4
+   * - ``core_clk`` flat skew
+     - 75.3 ps SS, 56.3 ps FF, limit 100 ps
+     - S4
+   * - ``ring_clk`` arrival at its registers
+     - 167.7 to 196.6 ps SS (mean 187.2), 93.0 to 107.0 ps FF (mean
+       101.6), mean 131.8 ps TT
+     - S4
+   * - worst setup and hold slack, top
+     - -46.3 ps SS, -4.8 ps FF
+     - S4
+   * - worst setup and hold slack, partition
+     - +12.1 ps SS, +1.9 ps FF
+     - S3
+   * - scan flops on chains
+     - 12,893
+     - S4
