@@ -355,11 +355,47 @@ copy.
 Virus vector set
 ----------------
 
-.. note::
+The virus workload, which the power and IR figures use, is handed over as
+files, so it can be replayed at the block's ports without our testbench.
+``tests/cases/virus_table.txt`` holds the table load: 35 ring packets, one a
+line, each as its 16-bit words in hex from the header on, sequence numbers
+included (SET SEQUENCE, CLEAR, four BUCKET WRITEs and four L1 WRITEs for each
+pipe, then ENABLE). ``tests/cases/virus_lookups.txt`` holds each pipe's four
+lookups (an address A, its inverse, B and B's inverse) with their tags, which
+the pipe offers in turn, one a cycle, for as long as the workload runs. Both
+files are written by ``tests/virus_vectors.py``, and the testbench's
+``virus`` test reads them, so the two never drift apart.
 
-   Placeholder. The virus vector set, its files in ``tests/cases/`` and the
-   ``make vectors`` target that writes them are still being defined, and
-   this section will describe their format and use.
+``make vectors`` runs that test and writes ``build/vectors/virus_ports.txt``,
+the port values at every ``core_clk`` rising edge of the steady window, from
+2714.3 ns to 5213.3 ns (3,000 cycles at 0.833 ns), which is the window that
+the power and IR runs use. The file starts with a line naming its origin and
+a line of column names, and then has one line per edge. Fields are separated
+by spaces, one-bit signals are ``0`` or ``1`` and buses are hex without a
+prefix. Each value is the one at that edge, before the edge takes effect, so
+inputs are what must be applied for the edge and outputs are what the block
+shows then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Columns
+     - Content
+   * - ``cycle ns``
+     - edge number from 1, and its time in ns
+   * - ``core_rst_n ring_rst_n scan_en``
+     - 1, 1 and 0 throughout. ``scan_in`` is 0 and ``scan_out`` is left out
+   * - ``pK_req_valid pK_req_addr pK_req_tag pK_req_ready pK_rsp_valid
+       pK_rsp_hop pK_rsp_tag pK_rsp_miss`` for K = 0 to 3
+     - the lookup inputs (8 and 3 hex digits), then ready and the result
+       outputs (3 hex digits for hop and tag)
+   * - ``ring_in_valid ring_in_data ring_out_valid ring_out_data``
+     - the ring ports sampled at the ``core_clk`` edge, idle (``0 9000``) in
+       the window
+
+The tables must be loaded first, by replaying ``virus_table.txt`` at the
+ring.
 
 Figures
 -------
