@@ -7,6 +7,8 @@ SHELL := /bin/bash
 
 PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 export FLOW_HOME ?= /opt/orfs/flow
+# Each level pins its thread count, so that its runs repeat exactly; a level's settings
+# file may set its own.
 THREADS := 6
 BUILD := build
 LEVELS := lpm_pipe celaeno_lpm
@@ -152,6 +154,7 @@ export DETAILED_ROUTE_ITERATIONS ?= 64
 # The timing ECO on the extracted routes keeps 8 ps of hold, because flat timing reads
 # hold inside a partition 4 to 6 ps worse than the partition's own run.
 export ECO_HOLD_MARGIN_PS ?= 8
+export REPAIR_MAX_WIRE_UM ?=
 export MACRO_GDS ?=
 export BLACK_BOX_CELLS ?=
 CTS_TCL ?= flow/scripts/cts.tcl

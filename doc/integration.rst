@@ -15,7 +15,7 @@ so they can be updated in one place as new runs land.
 Outline and pins
 ----------------
 
-The top is 344.79 um square and routes its signals on M2 to M7. M8 and M9
+The top is 348.03 um square and routes its signals on M2 to M7. M8 and M9
 carry its power grid. The views' LEF abstract blocks M1 to M9 over the
 whole outline, so the chip routes nothing across the block and reaches it
 only at its pins. The floorplan is drawn in "Floorplan" in
@@ -56,7 +56,7 @@ Power
 -----
 
 Bumps at a 50 um pitch cover the die on M9, VDD and VSS alternating as on a
-checkerboard. The 7 by 7 grid is centred, with bump centres at 22.395 um plus
+checkerboard. The 7 by 7 grid is centred, with bump centres at 24.015 um plus
 multiples of 50 um in both directions and a VDD bump at the southwest
 corner, so the block has 25 VDD and 24 VSS bumps. Each bump is a 16 um pad
 over two whole M9 straps of its net, and the LEF gives each pad as a pin
@@ -186,7 +186,7 @@ partition pass straight through the top to its pins.
    * - Chains
      - Where
      - Clock
-     - Flops a chain (run S4)
+     - Flops a chain (stitch of run T6)
    * - 0 to 15
      - ``u_pipeK`` has 4K to 4K+3
      - ``core_clk``
@@ -194,15 +194,15 @@ partition pass straight through the top to its pins.
    * - 16 to 24
      - top
      - ``core_clk``
-     - 722
+     - 723
    * - 25
      - top
      - ``core_clk``
-     - 720
+     - 718
    * - 26
      - top, ring side
      - ``ring_clk``
-     - 683
+     - 682
 
 The block has no test mode pin. To shift, both clocks run at 100 MHz with
 ``scan_en`` held at 1. The clock gates take ``scan_en`` as their test
@@ -408,11 +408,11 @@ Figures
      - Value
      - Run
    * - top outline
-     - 344.79 x 344.79 um (118,880 um2)
-     - S4
+     - 348.03 x 348.03 um (121,125 um2)
+     - T6
    * - partition outline
      - 86.886 x 143.64 um (12,480 um2)
-     - S3
+     - S6
    * - power at the virus workload, typical corner
      - 185.95 mW, with each partition at 24.37 mW and each bank at 8 mW
      - S4, S3
@@ -444,8 +444,8 @@ Figures
      - -46.3 ps SS, -4.8 ps FF
      - S4
    * - worst setup and hold slack, partition
-     - +12.1 ps SS, +1.9 ps FF
-     - S3
+     - +4.9 ps SS, +8.5 ps FF
+     - S6
    * - scan flops on chains
      - 12,893
      - S4

@@ -6,6 +6,14 @@ DESIGN_JSON := design.json
 export SDC_FLOW := constraints/celaeno_lpm_flow.sdc
 export CLOCK_PERIOD_PS := 833
 
+# The top runs on 12 threads (the partition on 6): its detailed route is most of a run.
+THREADS := 12
+
+# Electrical repair puts repeaters on any wire longer than 150 um. The scan ports on the
+# south edge reach the southern partitions' pins over about 200 um, and one BUFx16 drove
+# that wire with a 333 ps slew and missed setup by 5.5 ps after global route (run R2).
+export REPAIR_MAX_WIRE_UM := 150
+
 # Partition abstract
 # The top places lpm_pipe from an abstract of the partition's database named by
 # PIPE_ABSTRACT_SOURCE. Each corner's timing model is written in a session of its own, and

@@ -85,7 +85,7 @@ report_tree 5_1_tree
 write_db [file join $out 5_1_tree.odb]
 
 # Repair
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
 detailed_placement

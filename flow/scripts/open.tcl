@@ -39,3 +39,14 @@ proc load_stage {db} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
+
+# Electrical repair
+# A level may cap the length of an unbuffered wire (REPAIR_MAX_WIRE_UM), so that a long
+# net from a port or between blocks gets repeaters even where its slew and load pass.
+proc repair_electrical {} {
+  if {[info exists ::env(REPAIR_MAX_WIRE_UM)] && $::env(REPAIR_MAX_WIRE_UM) ne ""} {
+    repair_design -max_wire_length $::env(REPAIR_MAX_WIRE_UM)
+  } else {
+    repair_design
+  }
+}

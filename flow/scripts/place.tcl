@@ -49,7 +49,7 @@ if {![check_setup -verbose]} {
 }
 
 # Electrical and setup repair
-repair_design
+repair_electrical
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
 estimate_parasitics -placement

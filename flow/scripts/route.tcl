@@ -16,7 +16,7 @@ report_stage 6_1_global
 
 # Repair on global-route parasitics
 global_route -start_incremental
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN_PS) -verbose
 detailed_placement

@@ -65,7 +65,12 @@ added to reach a size.
 The RTL was frozen at commit 94a0605. Its last change gave the top a tenth
 `core_clk` scan chain, because nine chains would have held 802 flops each.
 From here on, an RTL change needs a reason from a report, a review row or a
-failing test, named in its commit message.
+failing test, named in its commit message. Two have been made since:
+
+| Commit | Change | Reason |
+|---|---|---|
+| 8740b27 | each bucket bank keeps its own copy of the BIST-active register and selects its own write data | run S4: -46.3 ps setup from the one register at the spine's south end to bank 0's write data (DR-6) |
+| ec2058b | the spine's check that every copy equals the engine's register waits for eight reset cycles and is left out of synthesis | run S5: `gatesim` failed at seeds 2 and 3, whose registers start random |
 
 ## Using it
 
@@ -83,7 +88,9 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make lpm_pipe-route`, `make celaeno_lpm-route` | a level's flow through routing, fill and GDS (also `-synth`, `-floorplan`, `-pdn`, `-place`, `-cts`); the top first builds the partition and its abstract |
-| `make signoff` | both levels' flows, both whole sign-off runs and the project's own checks (several hours) |
+| `make signoff` | both levels' flows, both whole sign-off runs and the project's own checks (several hours); `RECORD=--record` writes the figures to `runs/signoff.csv` |
+| `make views` | the hand-off views of both levels (GDS, LEF, SS and FF Liberty and SPEF, netlists with and without supplies, each mode's SDC), each read back by a tool that uses it |
+| `make vectors` | the virus workload's port values, one line per `core_clk` edge of the power window, in `build/vectors/virus_ports.txt` (format in `doc/integration.rst`) |
 | `make checks` | the project's own checks on the sign-off runs (`scripts/checks.sh`) |
 | `make script-tests` | each own check on a bad input, which it must reject |
 | `make model` | the Murphi and Python models |
@@ -126,6 +133,6 @@ which was seen to reject a bad input (run K1).
 | `flow/` | Yosys and OpenROAD stages and the per-level floorplan, grid and clock scripts |
 | `signoff/` | sign-off configurations, the specification's limits, pending items |
 | `scripts/` | the project's own checks |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records and layout pictures |
-| `tests/` | the four-state check and the own checks' tests |
+| `tests/` | the four-state check, the own checks' tests, and the virus vector set (`tests/cases/`, written by `tests/virus_vectors.py`) |
