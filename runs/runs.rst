@@ -173,3 +173,73 @@ cells without macros. Each run has a record beside this table.
      - 6
      - 30,465, 5,281
      - :doc:`s4_top_signoff`
+   * - P5
+     - lpm_pipe
+     - route + ECO
+     - +4.8
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 7,091
+     - :doc:`p5_pipe_rebuild`
+   * - S5
+     - lpm_pipe
+     - sign-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`s6_pipe_signoff`
+   * - S6
+     - lpm_pipe
+     - sign-off
+     - +4.9
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 7,091
+     - :doc:`s6_pipe_signoff`
+   * - T5
+     - celaeno_lpm
+     - place
+     - -34.9
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`t5_top_place`
+   * - T6
+     - celaeno_lpm
+     - place
+     - -23.5
+     - -43.5
+     - +1.7 (FF)
+     - 
+     - 
+     - 27,185, 4,850
+     - :doc:`t5_top_place`
+   * - C3
+     - celaeno_lpm
+     - cts
+     - +6.6
+     - 0
+     - +4.6 (FF)
+     - 
+     - 
+     - 30,467
+     - :doc:`c3_top_cts_r2_route`
+   * - R2
+     - celaeno_lpm
+     - global route
+     - -5.5
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`c3_top_cts_r2_route`
