@@ -1,9 +1,13 @@
 # Top power grid from the M9 bumps down to the rows, banks and partitions
 
-# Strip rows
+# Strip and channel rows
 # tapcell drops rows under 14 um, and beside each partition the west and east strips leave
 # only 5.6 um past the 2 um halo. The port buffers there then stood up to 70 um from their
-# pins. Each strip gets its rows back, with a tap at either end.
+# pins. The channels between the partitions and the bank columns (10.8 um, 6.8 um past
+# both halos) had no rows either, so a scan port's wire from the south edge to a northern
+# partition's pin could only be buffered in the spine, and missed setup by 49 ps after
+# global route (run R3). Each strip and each channel beside a partition gets its rows
+# back, with a tap at either end.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set halo [expr {2 * [$block getDbUnitsPerMicron]}]
@@ -14,20 +18,49 @@ set templates {}
 foreach row [$block getRows] {
   dict set templates [[$row getBBox] yMin] [$row getOrient]
 }
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
+    lappend banks [$inst getBBox]
+  }
+}
+# The first site at or right of x
+proc site_at {x} {
+  upvar core core site_width site_width
+  return [expr {[$core xMin] + (($x - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
+}
 set added 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "lpm_pipe"} {
     continue
   }
   set box [$inst getBBox]
+  # The nearest bank edge on the partition's inner side
   if {[$box xMin] - [$core xMin] < [$core xMax] - [$box xMax]} {
-    set left [$core xMin]
-    set right [expr {[$box xMin] - $halo}]
+    set inner [$core xMax]
+    foreach bank $banks {
+      if {[$bank xMin] >= [$box xMax]} {
+        set inner [expr {min($inner, [$bank xMin])}]
+      }
+    }
+    set spans [list [list [$core xMin] [expr {[$box xMin] - $halo}]] \
+      [list [site_at [expr {[$box xMax] + $halo}]] [expr {$inner - $halo}]]]
   } else {
-    set left [expr {[$core xMin] + (([$box xMax] + $halo - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
-    set right [$core xMax]
+    set inner [$core xMin]
+    foreach bank $banks {
+      if {[$bank xMax] <= [$box xMin]} {
+        set inner [expr {max($inner, [$bank xMax])}]
+      }
+    }
+    set spans [list [list [site_at [expr {[$box xMax] + $halo}]] [$core xMax]] \
+      [list [site_at [expr {$inner + $halo}]] [expr {[$box xMin] - $halo}]]]
   }
+  foreach span $spans {
+  lassign $span left right
   set sites [expr {($right - $left) / $site_width}]
+  if {$sites < 20} {
+    utl::error FLW 41 "a strip or channel beside [$inst getName] has only $sites sites"
+  }
   foreach y [lsort -integer [dict keys $templates]] {
     if {$y < [$box yMin] || $y + [$site getHeight] > [$box yMax]} {
       continue
@@ -52,8 +85,9 @@ foreach inst [$block getInsts] {
     }
     incr added
   }
+  }
 }
-utl::info FLW 40 "$added strip rows beside the partitions"
+utl::info FLW 40 "$added strip and channel rows beside the partitions"
 
 # Supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
