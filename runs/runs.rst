@@ -243,3 +243,53 @@ cells without macros. Each run has a record beside this table.
      - 
      - 
      - :doc:`c3_top_cts_r2_route`
+   * - P6
+     - lpm_pipe
+     - route + ECO
+     - +4.8
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 7,091
+     - :doc:`s7_pipe_signoff`
+   * - S7
+     - lpm_pipe
+     - sign-off
+     - +4.9
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 7,091
+     - :doc:`s7_pipe_signoff`
+   * - T7
+     - celaeno_lpm
+     - place
+     - -23.5
+     - -57.7
+     - +1.7 (FF)
+     - 
+     - 
+     - 27,207, 4,856
+     - :doc:`t7_top_r3_route`
+   * - C4
+     - celaeno_lpm
+     - cts
+     - -20.5
+     - -53.6
+     - +5.0 (FF)
+     - 
+     - 
+     - 30,398, 5,260
+     - :doc:`t7_top_r3_route`
+   * - R3
+     - celaeno_lpm
+     - global route
+     - -34.5
+     - -34.5
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`t7_top_r3_route`
