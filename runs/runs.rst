@@ -293,3 +293,13 @@ cells without macros. Each run has a record beside this table.
      - 
      - 
      - :doc:`t7_top_r3_route`
+   * - L1
+     - lpm_pipe
+     - release
+     - +4.9
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 7,091
+     - :doc:`l1_pipe_release`
