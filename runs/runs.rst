@@ -303,3 +303,23 @@ cells without macros. Each run has a record beside this table.
      - 0
      - 7,091
      - :doc:`l1_pipe_release`
+   * - T8
+     - celaeno_lpm
+     - place
+     - +15.7
+     - 0
+     - +1.8 (FF)
+     - 
+     - 
+     - 27,280, 4,861
+     - :doc:`t8_top_place_cts`
+   * - C5
+     - celaeno_lpm
+     - cts
+     - +14.2
+     - 0
+     - +4.8 (FF)
+     - 
+     - 
+     - 30,338, 5,259
+     - :doc:`t8_top_place_cts`
