@@ -79,7 +79,10 @@ check or a sign-off check. A row whose test does not pass yet says so.
      - ``func`` leaves the register free. ``bist`` holds it at 1.
      - ``scripts/flat_sta.sh bist_paths``: every path from the five
        BIST-active registers is timed (run S4), but the one to bank 0 misses
-       setup by 46.3 ps at SS, so the row stays open
+       setup by 46.3 ps at SS. Each bank now has its own copy of the
+       register and selects its own write data (commit 8740b27); the top's
+       tree C5 meets setup with +14.2 ps, none of it on these paths, but
+       the routed top has not been checked again, so the row stays open
    * - DR-7
      - The partitions filled the die to its edges, so the clock entry buffer
        and every top port's buffer would have stood over a hardened block.
@@ -89,7 +92,11 @@ check or a sign-off check. A row whose test does not pass yet says so.
      - the top's floorplan script stops when a top port lies over a
        partition (seen to fail on a bad input); sign-off electrical and
        routing checks at the top (run S4: open, for the slew at the split
-       capture gates and the spacing at the abutted banks)
+       capture gates and the spacing at the abutted banks). The strips had
+       no rows until commit ec2058b, and the channels beside the partitions
+       none until commit d6e733a (run R3); both now have rows with taps, and
+       the gates and the bank gaps are fixed (commit a0b3c80), but the top
+       has not been signed off again, so the row stays open
    * - DR-8
      - With checkerboard bumps the top alone reaches about 2.0% at virus
        power, so a 1.6% share for the top failed while the sum met 2.4%.

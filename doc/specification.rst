@@ -415,7 +415,10 @@ The spine holds the request FIFOs, the arbiters, the capture registers and
 compares beside each bank's pins, and the response select. The ring node,
 sequencer and the banks' BIST engine sit at its south end beside the ring
 pins. Gaps between macros, and between a partition and its bank column, are
-channels of at most 12 um (10.8 um as built). With the 8.1 um north strip
+channels of at most 12 um (10.8 um as built). The channel beside each
+partition keeps 6.8 um of rows past the 2 um halos, so that the scan and
+spine wires to a partition's inner pins are buffered on their way rather
+than in the spine. With the 8.1 um north strip
 and two rows of margin the top is 347.88 um, or 348.03 um in whole rows,
 square (121,125 um2, within the 123,000 um2 goal). Across, the strips,
 partitions, channels and bank columns take 2 x (8.1 + 86.886 + 10.8 +
