@@ -158,6 +158,8 @@ export REPAIR_MAX_WIRE_UM ?=
 export MACRO_GDS ?=
 export BLACK_BOX_CELLS ?=
 CTS_TCL ?= flow/scripts/cts.tcl
+# A level may wrap the timing ECO in a script of its own, flow/LEVEL/eco.tcl.
+ECO_TCL := $(firstword $(wildcard flow/$(LEVEL)/eco.tcl) flow/scripts/eco.tcl)
 CTS_INPUTS ?=
 LEVEL_INPUTS ?=
 
@@ -182,7 +184,7 @@ HASH_place := $(call digest,$(HASH_pdn),$(OPENROAD_COMMON) flow/scripts/place.tc
 HASH_cts := $(call digest,$(HASH_place),$(OPENROAD_COMMON) $(CTS_TCL) flow/scripts/clock_tree.tcl \
   flow/scripts/report.tcl $(CTS_INPUTS))
 HASH_wires := $(call digest,$(HASH_cts),$(OPENROAD_COMMON) flow/scripts/route.tcl flow/scripts/report.tcl)
-HASH_eco := $(call digest,$(HASH_wires),$(OPENROAD_COMMON) flow/scripts/extract.tcl flow/scripts/eco.tcl \
+HASH_eco := $(call digest,$(HASH_wires),$(OPENROAD_COMMON) flow/scripts/extract.tcl $(sort flow/scripts/eco.tcl $(ECO_TCL)) \
   flow/scripts/report.tcl)
 HASH_route := $(call digest,$(HASH_eco),$(OPENROAD_COMMON) flow/scripts/final.tcl flow/scripts/supplies.tcl \
   flow/scripts/clock_tree.tcl flow/scripts/report.tcl flow/scripts/stream.py flow/scripts/image.tcl)
@@ -253,7 +255,7 @@ $(STAMPS)/wires: $(call stale,wires,$(OUT)/6_2_route.odb) | $(STAMPS)/cts
 $(STAMPS)/eco: $(call stale,eco,$(OUT)/6_3_eco.odb) | $(STAMPS)/wires
 	@echo "$(LEVEL): timing ECO"
 	$(call run,$(OPENROAD) flow/scripts/extract.tcl,6_3_extract)
-	$(call run,$(OPENROAD) flow/scripts/eco.tcl,6_3_eco)
+	$(call run,$(OPENROAD) $(ECO_TCL),6_3_eco)
 	@grep -h 'FLW-0030' $(LOG_DIR)/6_3_eco.log | sed 's/^/  /'
 	@echo "  routing violations $$(grep -c 'violation type' $(REPORTS_DIR)/6_3_eco_drc.rpt || true)"
 	@echo $(HASH_eco) > $@
