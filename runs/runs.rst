@@ -323,3 +323,13 @@ cells without macros. Each run has a record beside this table.
      - 
      - 30,338, 5,259
      - :doc:`t8_top_place_cts`
+   * - R4
+     - celaeno_lpm
+     - route
+     - +18.1
+     - 0
+     - -43.6 (FF)
+     - 0
+     - 0
+     - 31,512
+     - :doc:`r4_top_route`
