@@ -186,7 +186,7 @@ partition pass straight through the top to its pins.
    * - Chains
      - Where
      - Clock
-     - Flops a chain (stitch of run T6)
+     - Flops a chain (stitch of run T8)
    * - 0 to 15
      - ``u_pipeK`` has 4K to 4K+3
      - ``core_clk``
@@ -409,10 +409,10 @@ Figures
      - Run
    * - top outline
      - 348.03 x 348.03 um (121,125 um2)
-     - T6
+     - T8
    * - partition outline
      - 86.886 x 143.64 um (12,480 um2)
-     - S6
+     - S7
    * - power at the virus workload, typical corner
      - 185.95 mW, with each partition at 24.37 mW and each bank at 8 mW
      - S4, S3
@@ -420,8 +420,8 @@ Figures
      - 1.19% on VDD and VSS (8.36 mV worst), limit 2.0%
      - S4
    * - static IR drop, partition, at virus power
-     - 0.222%, limit 0.4%
-     - S2
+     - 0.221% on VDD, 0.186% on VSS, limit 0.4%
+     - S7
    * - IR drop of both levels added
      - 1.107% at worst (``u_pipe2``, VDD), 1.384% at 1.25 times, limit 2.4%
      - S4
@@ -445,7 +445,7 @@ Figures
      - S4
    * - worst setup and hold slack, partition
      - +4.9 ps SS, +8.5 ps FF
-     - S6
+     - S7
    * - scan flops on chains
      - 12,893
      - S4

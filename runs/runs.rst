@@ -333,3 +333,23 @@ cells without macros. Each run has a record beside this table.
      - 0
      - 31,512
      - :doc:`r4_top_route`
+   * - R5
+     - celaeno_lpm
+     - ECO
+     - 
+     - 
+     - -7.9 (FF)
+     - 
+     - 
+     - 
+     - :doc:`r6_top_eco`
+   * - R6
+     - celaeno_lpm
+     - ECO + final
+     - +4.4
+     - 0
+     - -3.5 (FF)
+     - 0
+     - 0
+     - 32,499, 5,420
+     - :doc:`r6_top_eco`
