@@ -13,50 +13,47 @@ match is returned to the pipe's reorder buffer. Tables are loaded through a
 
 The design is **not signed off**. The partition `lpm_pipe`, rebuilt from an
 empty build folder (run P6), says SIGNOFF PASS in its whole run (S7) and in
-its release run (L1). The top's last complete sign-off run (S4) said SIGNOFF
-FAIL; each of its misses has since been fixed at its cause (a BIST-active
-register beside each bank, gaps between stacked banks, clock gates split by
-location with their own scan-enable buffers, a timing ECO stage on the
-routed database, rows in the strips and the partition channels). The top was
-rebuilt from an empty folder on commit 122cfc8 (runs T8, C5, R4 and R6): it
-routes with no violation and meets setup (+4.4 ps at SS) in the flow's final
-timing, but six inputs of the southern partitions miss hold at FF by up to
-3.5 ps there, because those partitions' clock branches reach their pins
-about 50 ps after the top's registers. Its whole sign-off run on that
-database had not ended when these figures were written. Every open item
-stands in `signoff/pending` with its figure and cause.
+its release run (L1). The top was rebuilt from an empty folder on commit
+122cfc8 (runs T8, C5, R4, R6). Its whole sign-off run S8 passes DRC, LVS,
+IR, power, setup, clock and electrical checks, but misses hold at FF by
+3.2 ps on six inputs of the southern partitions, and the project's flat
+timing finds the same cause larger: hold -11.9 ps and setup -26.1 ps
+between the levels, and 140 ps of flat skew against 100 ps. The southern
+partitions' clock branches reach their registers 60 to 80 ps after the
+top's own; closing that reruns the top from its tree. Release 1.0 is
+therefore not declared. Every open item stands in `signoff/pending` with
+its figure and cause.
 
 ## Targets and results
 
 Each figure names the run that made it. Flow and sign-off runs are recorded
 in runs/ (runs.rst has the table). The partition's figures come from runs P6,
 S7 and L1, built on an empty folder from commit 33c63c6 (the partition's
-inputs have not changed since). The top's sign-off figures are still those of
-S4 (runs C2 and R1 on commit 94a0605, the configuration of commit d55d813),
-and its flow figures those of T8, C5, R4 and R6 (commits d6e733a to
-122cfc8, one build from an empty folder). The
-own checks ran on S4's netlist and parasitics. "bench", "mutants" and
+inputs have not changed since). The top's figures come from runs T8 to R6 and
+its sign-off S8, one build from an empty folder across commits d6e733a to
+122cfc8 (the flow's inputs are those of commit 122cfc8). The own checks ran
+on S8's netlists and parasitics. "bench", "mutants" and
 "coverage" are those checks of `make ci` in a clean clone of commit 35c56d6.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Lookup rate, slowest pipe, half deep, one update per 1,000 cycles | at least 0.992 | 0.999 | bench `throughput` |
 | Deep latency without contention | at most 14 cycles | 13 | bench `latency` |
-| Setup, slow corner, 5% OCV, 25 ps uncertainty | no negative slack | partition +4.9 ps; top -46.3 ps in S4 (14 endpoints, BIST-active register to bank 0), +4.4 ps in the flow's final timing of R6; flat between levels +27.2 ps, inside partitions +97.4 ps (S4) | S7, S4, R6 |
-| Hold, fast corner | no negative slack | partition +8.5 ps; top -4.8 ps in S4 (5 scan endpoints), -3.5 ps in the flow's final timing of R6 (six inputs of the southern partitions); flat inside partitions +3.7 ps, between levels +7.7 ps (S4) | S7, S4, R6 |
-| Clock insertion, flat | at most 595 ps | 433.7 ps SS, 287.3 ps FF | S4 (`flat_clock`) |
-| Clock skew, flat | at most 100 ps | 75.3 ps SS, 56.3 ps FF | S4 (`flat_clock`) |
+| Setup, slow corner, 5% OCV, 25 ps uncertainty | no negative slack | partition +4.9 ps; top met (S8; +4.4 ps in the flow's final timing); flat between levels -26.1 ps (3 endpoints into `u_pipe3`), inside each level met | S7, S8, R6 |
+| Hold, fast corner | no negative slack | partition +8.5 ps; top -3.2 ps (6 inputs of the southern partitions); flat between levels -11.9 ps (128 endpoints), inside each level met | S7, S8 |
+| Clock insertion, flat | at most 595 ps | 472.3 ps SS, 314.4 ps FF | S8 (`flat_clock`) |
+| Clock skew, flat | at most 100 ps | 140.3 ps SS, 105.2 ps FF (missed: the southern partitions are clocked late) | S8 (`flat_clock`) |
 | Partition utilization | 53% | 53.2% routed, without fill | P6 |
 | SLVT share | at most 28% of cells | 1.6% partition, 4.3% top | P6, R6 |
 | Channels | at most 12 um | 10.0 um partition, 10.8 um top | P6, R6 (`layout_figures.py`) |
 | Static IR drop, partition at virus power | at most 0.4% | 0.221% (VDD), 0.186% (VSS) | S7 |
 | Static IR drop, top at virus power | at most 2.0% | 1.19% on VDD and on VSS | S4 |
-| IR sum of both levels at virus power | at most 2.4% (3% at 1.25x) | 1.107% at worst (`u_pipe2`, VDD), 1.384% at 1.25x | S4 (`ir_sum.py`) |
-| Routing | M1 to M6 in a partition, M7 at the top | partition 0 violations; top on M2 to M7, 0 violations after detailed route and ECO | S7, R6 |
-| DRC, LVS | clean | both pass at both levels | S7, S4 |
-| Macro power | 2.5 and 8 mW per fakeram, each partition at its own power | met at both levels | S7, S4 (`macro_power.py`) |
-| Scan | at most 800 flops a chain, one domain | 27 chains shift on the final netlists, longest 722 flops | S4 (`scan_shift.py`) |
-| BIST on the final netlists | all 40 macros | March C- on 32 L1 macros and 8 banks, bench passes | S4 (`gatesim_bist.py`) |
+| IR sum of both levels at virus power | at most 2.4% (3% at 1.25x) | 1.076% at worst (`u_pipe2`, VSS), 1.345% at 1.25x | S8 (`ir_sum.py`) |
+| Routing | M1 to M6 in a partition, M7 at the top | partition 0 violations; top on M2 to M7, 0 violations | S7, S8 |
+| DRC, LVS | clean | both pass at both levels | S7, S8 |
+| Macro power | 2.5 and 8 mW per fakeram, each partition at its own power | met at both levels in sign-off; `macro_power.py` not run on S8 | S7, S8 |
+| Scan | at most 800 flops a chain, one domain | 27 chains shift on the final netlists, longest 723 flops, both reset synchronizers off the chains | S8 (`scan_shift.py`) |
+| BIST on the final netlists | all 40 macros | March C- on 32 L1 macros and 8 banks, bench passes | S8 (`gatesim_bist.py`) |
 | Cells | about 98,000 placed | 60,863 (4 x 7,091 + 32,499) | P6, R6 |
 | Mutants, coverage | 26 of 30, 14 of 20 control; 90% lines and branches | 26 of 30, 18 of 20; 100% lines, 99.35% branches | signoff `mutants`, `coverage` |
 
