@@ -353,3 +353,13 @@ cells without macros. Each run has a record beside this table.
      - 0
      - 32,499, 5,420
      - :doc:`r6_top_eco`
+   * - S8
+     - celaeno_lpm
+     - sign-off
+     - +4.6
+     - 0
+     - -3.2 (FF)
+     - 0
+     - 0
+     - 32,499, 5,420
+     - :doc:`s8_top_signoff`

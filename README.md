@@ -47,11 +47,11 @@ on S8's netlists and parasitics. "bench", "mutants" and
 | SLVT share | at most 28% of cells | 1.6% partition, 4.3% top | P6, R6 |
 | Channels | at most 12 um | 10.0 um partition, 10.8 um top | P6, R6 (`layout_figures.py`) |
 | Static IR drop, partition at virus power | at most 0.4% | 0.221% (VDD), 0.186% (VSS) | S7 |
-| Static IR drop, top at virus power | at most 2.0% | 1.19% on VDD and on VSS | S4 |
+| Static IR drop, top at virus power | at most 2.0% | 0.983% on VDD, 1.014% on VSS | S8 |
 | IR sum of both levels at virus power | at most 2.4% (3% at 1.25x) | 1.076% at worst (`u_pipe2`, VSS), 1.345% at 1.25x | S8 (`ir_sum.py`) |
 | Routing | M1 to M6 in a partition, M7 at the top | partition 0 violations; top on M2 to M7, 0 violations | S7, S8 |
 | DRC, LVS | clean | both pass at both levels | S7, S8 |
-| Macro power | 2.5 and 8 mW per fakeram, each partition at its own power | met at both levels in sign-off; `macro_power.py` not run on S8 | S7, S8 |
+| Macro power | 2.5 and 8 mW per fakeram, each partition at its own power | met at both levels | S7, S8 (`macro_power.py`) |
 | Scan | at most 800 flops a chain, one domain | 27 chains shift on the final netlists, longest 723 flops, both reset synchronizers off the chains | S8 (`scan_shift.py`) |
 | BIST on the final netlists | all 40 macros | March C- on 32 L1 macros and 8 banks, bench passes | S8 (`gatesim_bist.py`) |
 | Cells | about 98,000 placed | 60,863 (4 x 7,091 + 32,499) | P6, R6 |
