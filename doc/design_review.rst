@@ -80,9 +80,10 @@ check or a sign-off check. A row whose test does not pass yet says so.
      - ``scripts/flat_sta.sh bist_paths``: every path from the five
        BIST-active registers is timed (run S4), but the one to bank 0 misses
        setup by 46.3 ps at SS. Each bank now has its own copy of the
-       register and selects its own write data (commit 8740b27); the top's
-       tree C5 meets setup with +14.2 ps, none of it on these paths, but
-       the routed top has not been checked again, so the row stays open
+       register and selects its own write data (commit 8740b27). On the
+       rebuilt top (run S8) sign-off meets setup, and ``bist_paths`` finds
+       every BIST-active register timed with +396.9 ps of setup and +22.3 ps
+       of hold. Closed by run S8
    * - DR-7
      - The partitions filled the die to its edges, so the clock entry buffer
        and every top port's buffer would have stood over a hardened block.
@@ -95,8 +96,8 @@ check or a sign-off check. A row whose test does not pass yet says so.
        capture gates and the spacing at the abutted banks). The strips had
        no rows until commit ec2058b, and the channels beside the partitions
        none until commit d6e733a (run R3); both now have rows with taps, and
-       the gates and the bank gaps are fixed (commit a0b3c80), but the top
-       has not been signed off again, so the row stays open
+       the gates and the bank gaps are fixed (commit a0b3c80). In run S8 the
+       electrical, clock and routing checks pass. Closed by run S8
    * - DR-8
      - With checkerboard bumps the top alone reaches about 2.0% at virus
        power, so a 1.6% share for the top failed while the sum met 2.4%.

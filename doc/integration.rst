@@ -261,7 +261,9 @@ first, which takes hours from a clean checkout, and with current routed
 databases it runs only the view steps (18 minutes on four threads). Every
 view is then read back by a tool that uses it, and the read-back stops the
 make on a missing or empty view. Its results are in
-``build/LEVEL/reports/7_views_*.txt``. On the databases of runs S3 and S4,
+``build/LEVEL/reports/7_views_*.txt``. On the databases of runs P6 and R6,
+the top's read-back gave setup +4.4 ps and hold -3.5 ps at FF in ``func``
+(sign-off S8: +4.6 ps and -3.2 ps). On the databases of runs S3 and S4,
 the top's read-back gave the setup and hold slack of S4 to the 0.1 ps in all
 three modes, with the partitions as their views, and the partition's stayed
 within 0.2 ps of S3 in ``func`` and ``bist``.
@@ -345,12 +347,10 @@ is shorter than its shortest (217.7 ps), which is not explained yet. Those
 figures serve only ideal clocks, so the models should be timed with
 propagated clocks.
 
-The top's database of run S4 predates the BIST-active register copies of
-commit 8740b27, which ``constraints/celaeno_lpm_bist.sdc`` now names, so
-its ``bist`` SDC view stops on the missing registers. The views of S4 were
-therefore written with ``VIEW_SDC_DIR`` naming a copy of the constraints of
-commit d55d813, with which S4 ran. The next routed database needs no such
-copy.
+The views of run S4 were written with ``VIEW_SDC_DIR`` naming a copy of
+the constraints of commit d55d813, because that database predates the
+BIST-active register copies. The views of runs P6 and R6 were written from
+the committed constraints, and every view was read back (runs L1 and S8).
 
 Virus vector set
 ----------------
@@ -414,38 +414,38 @@ Figures
      - 86.886 x 143.64 um (12,480 um2)
      - S7
    * - power at the virus workload, typical corner
-     - 185.95 mW, with each partition at 24.37 mW and each bank at 8 mW
-     - S4, S3
+     - 187.0 mW, with each partition at 24.61 mW and each bank at 8 mW
+     - S8, S7
    * - static IR drop, top, at virus power
-     - 1.19% on VDD and VSS (8.36 mV worst), limit 2.0%
-     - S4
+     - 0.983% on VDD, 1.014% on VSS (7.1 mV worst), limit 2.0%
+     - S8
    * - static IR drop, partition, at virus power
      - 0.221% on VDD, 0.186% on VSS, limit 0.4%
      - S7
    * - IR drop of both levels added
-     - 1.107% at worst (``u_pipe2``, VDD), 1.384% at 1.25 times, limit 2.4%
-     - S4
-   * - ``core_clk`` mean arrival at the top's registers (port budget
-       reference)
-     - 390.2 ps SS, 299.3 ps TT, 248.3 ps FF
-     - S4
+     - 1.076% at worst (``u_pipe2``, VSS), 1.345% at 1.25 times, limit 2.4%
+     - S8
+   * - ``core_clk`` arrival at the top's registers (port budget reference)
+     - 335.1 to 396.4 ps SS (mean 364.9), 213.8 to 253.7 ps FF (mean 228.4)
+     - R6
    * - ``core_clk`` flat insertion, every register and macro of both levels
-     - 358.4 to 433.7 ps SS (mean 400.9), 231.0 to 287.3 ps FF (mean
-       257.1), limit 595 ps
-     - S4
+     - 332.0 to 472.3 ps SS (mean 384.4), 209.2 to 314.4 ps FF (mean 245.1),
+       limit 595 ps
+     - S8
    * - ``core_clk`` flat skew
-     - 75.3 ps SS, 56.3 ps FF, limit 100 ps
-     - S4
+     - 140.3 ps SS, 105.2 ps FF, limit 100 ps (missed: the southern
+       partitions' registers are clocked 60 to 80 ps after the top's)
+     - S8
    * - ``ring_clk`` arrival at its registers
-     - 167.7 to 196.6 ps SS (mean 187.2), 93.0 to 107.0 ps FF (mean
-       101.6), mean 131.8 ps TT
-     - S4
+     - 169.1 to 196.1 ps SS (mean 187.3), 94.0 to 106.0 ps FF (mean 101.8)
+     - S8
    * - worst setup and hold slack, top
-     - -46.3 ps SS, -4.8 ps FF
-     - S4
+     - +4.6 ps SS; -3.2 ps FF (six inputs of the southern partitions);
+       flat between the levels -26.1 ps SS and -11.9 ps FF
+     - S8
    * - worst setup and hold slack, partition
      - +4.9 ps SS, +8.5 ps FF
      - S7
    * - scan flops on chains
-     - 12,893
-     - S4
+     - 12,899
+     - S8
