@@ -64,6 +64,23 @@ is small because its function is a port register, an L1 read select, a
 32-slot reorder buffer and a BIST engine beside eight macros. Nothing was
 added to reach a size.
 
+## Release
+
+Release 1.0 is **not declared**. The partition's release run L1
+(`signoff run signoff/lpm_pipe.toml --release`) says SIGNOFF PASS. The top's
+release run was not made, since its whole run S8 is not a pass: hold at FF
+misses by 3.2 ps on six inputs of the southern partitions, and the project's
+flat timing and flat skew miss between the levels for the same reason.
+
+Closed since the last release candidate (run S4): the BIST-active path
+(DR-6), the scan-enable and clock slew at the split gates, the spacing at
+stacked banks, the crossings' names, the scan chains' reset synchronizers,
+the partition's pin budget, and the strips' and channels' rows (DR-7).
+Open: the southern partitions' clock branches, which need a faster branch
+or a tree balanced to them, and then a `make signoff` from a clean checkout
+of one commit. The hand-off views of both levels were built and read back
+on the databases of runs P6 and R6 (`make views`).
+
 ## RTL freeze
 
 The RTL was frozen at commit 94a0605. Its last change gave the top a tenth
