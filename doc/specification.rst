@@ -356,9 +356,15 @@ directly. Each partition pin has a branch of its own: a chain of BUFx12
 buffers at most 100 um apart from an entry buffer at the port, along the
 north strip, down the spine's centre and across to the spine's edge beside
 the pin, where the last buffer drives the pin over the bank column. A
-branch that would arrive early gets delay buffers at its start, so that the
-pin leads the top's registers by the partition's own mean latency (172 ps
-at the slow corner). Run C2 in ``runs/`` gives the figures.
+partition's registers come its own mean latency after its pin (173.9 ps at
+the slow corner, 96.3 ps at the fast one). The southern branches are the
+longest paths from the port, so the rest is delayed to meet them: the top's
+tree gets delay buffers at its root, and each northern branch at its start,
+until every group of registers comes within half a delay buffer (about
+20 ps, judged on the mean of the slow and fast corners) of the latest group
+that has none. The balance is made on the placement estimate, and the tree
+builder gives the root nets no double spacing, which the estimate cannot
+see. Run C6 in ``runs/`` gives the figures.
 
 Floorplan
 ---------

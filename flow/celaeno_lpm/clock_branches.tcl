@@ -67,9 +67,9 @@ proc points_along {corners step} {
 
 # Each branch runs along the north strip to the spine, down the spine's centre and across
 # it to the edge nearest the partition's pin, with a buffer at most CLOCK_BRANCH_STEP_UM
-# apart. The last buffer drives the pin over the bank column, which has no rows. Branches
-# that arrive early get delay buffers at their start, one round for all of them at a time.
-proc build_branches {port iterms target} {
+# apart. The last buffer drives the pin over the bank column, which has no rows. The
+# branches are balanced afterwards, on global-route parasitics (balance_branches).
+proc build_branches {port iterms} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
@@ -123,33 +123,116 @@ proc build_branches {port iterms target} {
     utl::info FLW 21 "$name: $count branch buffers"
   }
 
-  set pad 0
-  while {1} {
+  set ::branch_starts $starts
+}
+
+# Balance
+# The top's tree and the branches are balanced on the placement estimate, which the
+# extracted layout of run R6 matched within 5 ps on the branches' wires. It read the
+# tree's root nets 55 ps slower than extraction, because the tree builder had given them
+# double spacing; the tree is therefore built without that rule. Run R6 had also only
+# delayed the branches, while the southern ones, the longest paths from the port, came
+# 50 ps after the top's registers already at the tree stage. Here the top's tree is
+# delayed as well: a buffer at its root when the top's registers come early, one on each
+# branch whose partition's registers come early, a round at a time. Early and late are
+# judged on the mean of the slow and fast corners, so that neither corner takes the whole
+# difference between the branches' wire delays and the buffers' cell delays. A buffer
+# goes in only where it brings its group closer to the target, that is where the group is
+# short by more than half a buffer's delay (measured on the first buffers that go in) and
+# by more than CLOCK_BRANCH_TOLERANCE_PS. The target is the latest group that has no delay
+# buffer yet, so that a group that a buffer took past it does not raise it. With the
+# latest group of all as the target, the groups overtook each other a buffer at a time
+# without end.
+proc delay_buffer {name input output x y} {
+  return [place_buffer $name $::env(CLOCK_DELAY_BUFFER) $x $y $input $output]
+}
+
+proc balance_branches {port iterms} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set port_net [[$block findBTerm $port] getNet]
+  set entry [$block findInst clkbranch_entry]
+  lassign [$entry getLocation] port_x port_y
+  set tolerance $::env(CLOCK_BRANCH_TOLERANCE_PS)
+  set root_pads 0
+  set branch_pads 0
+  set step 0.0
+  set padded {}
+  set previous {}
+  set anchors [concat $iterms top]
+  for {set round 0} {1} {incr round} {
     estimate_parasitics -placement
+    set top 0.0
+    foreach corner {slow fast} {
+      set top [expr {$top + [register_latency core_clk $corner] / 2}]
+    }
+    set arrivals {}
+    foreach iterm $iterms {
+      set arrival 0.0
+      foreach corner {slow fast} {
+        set behind [dict get $::env(PIPE_CLOCK_LATENCY_PS) $corner]
+        set arrival [expr {$arrival + ([pin_latency $iterm $corner] + $behind) / 2}]
+      }
+      dict set arrivals $iterm $arrival
+    }
+    dict set arrivals top $top
+    set target [tcl::mathfunc::max {*}[lmap group $anchors {dict get $arrivals $group}]]
+    foreach group $padded {
+      set step [expr {max($step, [dict get $arrivals $group] - [dict get $previous $group])}]
+    }
+    set threshold [expr {max($tolerance, $step / 2)}]
+    utl::info FLW 25 [format "balance round %d (mean of corners, target %.1f ps): top registers %.1f ps, partition registers %s ps" \
+      $round $target $top [join [lmap iterm $iterms {format %.1f [dict get $arrivals $iterm]}] " "]]
     set early {}
     foreach iterm $iterms {
-      set latency [pin_latency $iterm slow]
-      if {$latency < $target - $::env(CLOCK_BRANCH_TOLERANCE_PS)} {
+      if {[dict get $arrivals $iterm] < $target - $threshold} {
         lappend early $iterm
       }
     }
-    if {![llength $early] || $pad >= 40} {
+    set top_early [expr {$top < $target - $threshold}]
+    if {!$top_early && ![llength $early]} {
       break
     }
+    if {$round >= 40} {
+      utl::error FLW 26 "the clock branches are not balanced after 40 rounds"
+    }
+
+    set previous $arrivals
+    set padded $early
+    if {$top_early} {
+      lappend padded top
+    }
+    foreach group $padded {
+      set anchors [lsearch -all -inline -exact -not $anchors $group]
+    }
+    if {$top_early} {
+      # Every load of the port but the branches' entry moves behind a new buffer at the port.
+      set output [clock_net "clkbranch_root_pad_${root_pads}_clk"]
+      set loads [lmap iterm [sinks_of_net $port_net] {
+        expr {[$iterm getInst] eq $entry ? [continue] : $iterm}
+      }]
+      delay_buffer "clkbranch_root_pad_$root_pads" $port_net $output $port_x \
+        [expr {$port_y - ($root_pads + 1) * $dbu}]
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      incr root_pads
+    }
     foreach iterm $early {
-      set first [dict get $starts $iterm]
+      set first [dict get $::branch_starts $iterm]
       set input [[buffer_input $first] getNet]
-      set output [clock_net "clkbranch_pad_${pad}_clk"]
+      set output [clock_net "clkbranch_pad_${branch_pads}_clk"]
       lassign [$first getLocation] x y
-      set inst [place_buffer "clkbranch_pad_$pad" $::env(CLOCK_DELAY_BUFFER) $x [expr {$y - $dbu}] \
-                  $input $output]
+      set inst [delay_buffer "clkbranch_pad_$branch_pads" $input $output $x [expr {$y - $dbu}]]
       [buffer_input $first] disconnect
       [buffer_input $first] connect $output
-      dict set starts $iterm $inst
-      incr pad
+      dict set ::branch_starts $iterm $inst
+      incr branch_pads
     }
   }
-  utl::info FLW 22 "$pad delay buffers on the partition branches"
+  utl::info FLW 22 [format "%d delay buffers at the top tree's root, %d on the partition branches, %.1f ps each" \
+    $root_pads $branch_pads $step]
 }
 
 proc report_branches {stage iterms} {

@@ -47,8 +47,11 @@ set clock_nets {}
 foreach port $::env(CLOCK_PORTS) {
   lappend clock_nets [[[$block findBTerm $port] getNet] getName]
 }
+# The tree's root nets get no double spacing (-apply_ndr none): with it, the placement
+# estimate read them 55 ps slower than extraction did at SS (run R6), and the partitions'
+# branches, which have no such rule, were balanced against that reading.
 clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) \
-  -sink_clustering_enable -repair_clock_nets -clk_nets [join $clock_nets]
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none -clk_nets [join $clock_nets]
 set_propagated_clock [all_clocks]
 
 # Banks
@@ -84,13 +87,11 @@ foreach iterm $bank_pins {
 detailed_placement
 
 # Partitions
-# A partition's registers lie PIPE_CLOCK_LATENCY_PS behind its pin, so its branch from
-# the port must arrive that much ahead of the top's registers.
-estimate_parasitics -placement
-set registers [register_latency core_clk slow]
-set target [expr {$registers - [dict get $::env(PIPE_CLOCK_LATENCY_PS) slow]}]
-utl::info FLW 20 [format "top registers %.1f ps, partition pins due at %.1f ps" $registers $target]
-build_branches $::env(CLOCK_BRANCH_PORT) $partition_pins $target
+# Each partition's pin gets a branch of its own from the port. A partition's registers lie
+# PIPE_CLOCK_LATENCY_PS behind its pin, and the branches and the top's tree are balanced
+# so that they come with the top's registers.
+build_branches $::env(CLOCK_BRANCH_PORT) $partition_pins
+balance_branches $::env(CLOCK_BRANCH_PORT) $partition_pins
 detailed_placement
 
 # Every macro must now be clocked.
