@@ -154,7 +154,9 @@ and high otherwise:
        pipes
 
 Results leave each pipe in the order in which its lookups were accepted, at
-most one per cycle. Without an earlier lookup of the same pipe still waiting,
+most one per cycle. Between results, ``pK_rsp_hop``, ``pK_rsp_tag`` and
+``pK_rsp_miss`` hold the last result; a core reset may change them without
+a result. Without an earlier lookup of the same pipe still waiting,
 a shallow result is seen in cycle 5 and a deep result in cycle 13. A result
 that waits for an earlier one is presented in the cycle after it at the
 earliest. Deep lookups wait in the request FIFO when several pipes want one

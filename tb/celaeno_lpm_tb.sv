@@ -1045,6 +1045,23 @@ module celaeno_lpm_tb;
       push_lookup(3, deep_address(1, 0, 32'(step)));
     end
     drain(4000);
+
+    // A full reorder buffer: pipe 2 sends one deep lookup in three to bank 0, where three
+    // other pipes keep deep lookups waiting, so its shallow results queue behind its deep
+    // ones until 32 lookups are in flight and ready falls.
+    max_pending[2] = 0;
+    for (int step = 0; step < 400; step++) begin
+      push_lookup(0, deep_address(0, 0, 32'(step + 3)));
+      push_lookup(1, deep_address(0, 0, 32'(step + 4)));
+      push_lookup(2, (step % 3 == 0) ? deep_address(0, 0, 32'(step + 5)) : shallow_address(2, 32'(step + 1)));
+      push_lookup(3, deep_address(0, 0, 32'(step + 6)));
+    end
+    drain(4000);
+    $display("full reorder buffer: pipe 2 had at most %0d lookups in flight", max_pending[2]);
+    if (max_pending[2] != MAX_IN_FLIGHT) begin
+      fail($sformatf("pipe 2 had at most %0d lookups in flight, expected the reorder buffer's %0d",
+                     max_pending[2], MAX_IN_FLIGHT));
+    end
     finish_run();
   endtask
 

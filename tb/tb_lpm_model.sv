@@ -477,6 +477,10 @@ package tb_lpm_model;
   int presented[PIPES] = '{default: 0};
   int deep_accepted[PIPES] = '{default: 0};
   int pending[PIPES] = '{default: 0};
+  // The interface allows at most this many lookups of a pipe in flight, from acceptance to
+  // result; each agent keeps the largest number it has seen.
+  localparam int MAX_IN_FLIGHT = 32;
+  int max_pending[PIPES] = '{default: 0};
   int last_latency[PIPES] = '{default: 0};
   int last_deep[PIPES] = '{default: -1};
   int checked[PIPES] = '{default: 0};

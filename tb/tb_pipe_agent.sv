@@ -27,6 +27,12 @@ module tb_pipe_agent (
   int last_rsp_cycle = -1000;
   int shuffle_count = 0;
 
+  // The last result, which the result outputs hold until the next one
+  bit result_held = 1'b0;
+  logic [11:0] held_hop;
+  logic [11:0] held_tag;
+  logic held_miss;
+
   // accepted lookups waiting for their result
   logic [31:0] wait_addr[$];
   logic [11:0] wait_tag[$];
@@ -89,6 +95,23 @@ module tb_pipe_agent (
       fail($sformatf("pipe %0d ready while not enabled", pipe));
     end
 
+    // The result outputs hold the last result between results. A core reset may load
+    // them without a result, so the check starts again at the first result after it.
+    if (reset_low) begin
+      result_held = 1'b0;
+    end else if (!rsp_valid && result_held
+                 && {rsp_hop, rsp_tag, rsp_miss} !== {held_hop, held_tag, held_miss}) begin
+      fail($sformatf("pipe %0d result outputs changed between results: hop %03h tag %03h miss %0b, held %03h %03h %0b",
+                     pipe, rsp_hop, rsp_tag, rsp_miss, held_hop, held_tag, held_miss));
+      result_held = 1'b0;
+    end
+    if (rsp_valid && !reset_low) begin
+      result_held = 1'b1;
+      held_hop = rsp_hop;
+      held_tag = rsp_tag;
+      held_miss = rsp_miss;
+    end
+
     // result
     if (rsp_valid) begin
       if (wait_addr.size() == 0) begin
@@ -112,6 +135,10 @@ module tb_pipe_agent (
       wait_time.push_back(now);
       accepted[pipe]++;
       pending[pipe]++;
+      max_pending[pipe] = (pending[pipe] > max_pending[pipe]) ? pending[pipe] : max_pending[pipe];
+      if (pending[pipe] > MAX_IN_FLIGHT) begin
+        fail($sformatf("pipe %0d has %0d lookups in flight, more than %0d", pipe, pending[pipe], MAX_IN_FLIGHT));
+      end
       if (offer_addr[pipe].size() > 0) begin
         void'(offer_addr[pipe].pop_front());
         void'(offer_tag[pipe].pop_front());
