@@ -363,3 +363,23 @@ cells without macros. Each run has a record beside this table.
      - 0
      - 32,499, 5,420
      - :doc:`s8_top_signoff`
+   * - S9
+     - lpm_pipe
+     - sign-off
+     - +4.9
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 7,091
+     - :doc:`s9_pipe_signoff`
+   * - C6
+     - celaeno_lpm
+     - tree
+     - +13.9
+     - 0
+     - +4.8 (FF)
+     - 
+     - 
+     - 30,216, 5,251
+     - :doc:`c6_top_clock_balance`
