@@ -1,14 +1,16 @@
 # The top's timing ECO: the shared stage, with a second hold pass and a mending step
-# Inputs to the southern partitions have a narrow window: their clock branches reach the
-# pins about 50 ps after the top's registers at FF, so a path from a top port or register
-# needs about 66 ps of delay at FF and may take no more than about 170 ps at SS. A pass
-# that aims at the 8 ps margin gives up on such a path when the delay that the margin
-# asks for would break setup, and run R4 kept -7.9 ps at u_pipe1/pipe_req_valid with
-# +30.8 ps of setup left. A second pass at zero margin added nothing there either (run
-# R5), because the resizer's own hold buffer (BUFx2, RVT) adds about 30 ps at SS. Each
-# endpoint still short of hold at FF then gets one LVT BUFx2 (about 10 ps at FF and
-# 22 ps at SS) in front of it, and the log gives its hold and setup after, with a warning
-# where setup at SS then misses.
+# Inputs to the southern partitions have a narrow window. Before the tree was balanced to
+# them (tree C6), their clock branches reached the pins about 50 ps after the top's
+# registers at FF, so a path from a top port or register needed about 66 ps of delay at FF
+# and could take no more than about 170 ps at SS. A pass that aims at the 8 ps margin
+# gives up on such a path when the delay that the margin asks for would break setup, and
+# run R4 kept -7.9 ps at u_pipe1/pipe_req_valid with +30.8 ps of setup left. A second pass
+# at zero margin added nothing there either (run R5), because the resizer's own hold
+# buffer (BUFx2, RVT) adds about 30 ps at SS. Each endpoint still short of hold at FF then
+# gets one LVT BUFx2 (about 10 ps at FF and 22 ps at SS) in front of it, and the log gives
+# its hold and setup after, with a warning where setup at SS then misses. With tree C6,
+# the extracted routes of run R7 still read hold -30.1 ps at FF on 435 inputs of the two
+# southern partitions, which the two passes closed on the ECO's parasitics.
 set ::eco_hold_buffer BUFx2_ASAP7_75t_L
 
 proc eco_hold_violators {} {
@@ -56,4 +58,77 @@ proc repair_timing {args} {
     eco_mend_hold
   }
 }
+# Legalisation and detailed route of the ECO
+# The ECO's incremental detailed route stopped with DRT-1231, a pin without an access
+# point, in its second pass (run R7): first on
+# u_spine.g_bank[5].u_bank.captured_suffix[17]_reg/SE, again there after the wires of the
+# 998 cells beside new or resized ones had been destroyed too, and then, in a second
+# attempt with that cell's nets destroyed, on cmd_l1_data[16]_reg/SE. Each was a scan
+# flop's pin on a net that the ECO had not touched, whose old wire stayed. The route of
+# the whole top from its guides never met the error (runs R4, R7). So the ECO now routes
+# the whole top again: every wire but the supplies' is destroyed, the stored access points
+# are cleared, and a whole global route makes the guides before the detailed route, as in
+# the route stage. The new and resized cells are legalised with one site of padding on
+# either side, so that none abuts an untouched cell, since the router chooses each cell's
+# access points together with those of the cells that abut it. Should the route still
+# stop on DRT-1231, the named pin's cell loses the wires of all its nets and the route
+# runs again, at most five times. Any other error stops the stage.
+rename detailed_placement detailed_placement_once
+proc detailed_placement {args} {
+  global changed
+  foreach inst $changed {
+    dpl::set_padding_inst $inst 1 1
+  }
+  detailed_placement_once {*}$args
+}
+
+rename detailed_route detailed_route_once
+proc detailed_route {args} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  # The access points that the first detailed route stored are cleared, and the guides
+  # are made again by a whole global route on the legalised ECO placement, so that the
+  # detailed route starts from the state that the route stage starts from.
+  foreach iterm [$block getITerms] {
+    $iterm clearPrefAccessPoints
+  }
+  utl::info FLW 38 "ECO: the wires of all $count routed nets destroyed and their access points cleared, to be routed again from new guides"
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+  global_route -congestion_report_file [file join $::reports 6_3_eco_congestion_full.rpt] -verbose
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route_once {*}$args} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {$message ne "DRT-1231" || ![llength $pins] || $attempt >= 5} {
+      error $message
+    }
+    foreach {line pin} $pins {
+      # The message gives the name as the database holds it, brackets escaped.
+      set inst [$block findInst [file dirname $pin]]
+      if {$inst eq "NULL"} {
+        utl::error FLW 37 "DRT-1231 names $pin, which is no cell's pin"
+      }
+      set count 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr count
+        }
+      }
+      utl::warn FLW 36 "detailed route attempt $attempt stopped on $pin without access; $count nets of [$inst getName] routed again"
+    }
+  }
+}
+
 source flow/scripts/eco.tcl
