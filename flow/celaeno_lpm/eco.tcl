@@ -12,6 +12,10 @@
 # the extracted routes of run R7 still read hold -30.1 ps at FF on 435 inputs of the two
 # southern partitions, which the two passes closed on the ECO's parasitics.
 set ::eco_hold_buffer BUFx2_ASAP7_75t_L
+# The top's ECO keeps 12 ps of hold in place of the stage's 8, because the detailed route
+# after the ECO moved these inputs' hold by up to 11 ps at FF (runs R4 to R6), and the
+# route after this ECO starts again from new guides.
+set ::env(ECO_HOLD_MARGIN_PS) 12
 
 proc eco_hold_violators {} {
   set pins {}
