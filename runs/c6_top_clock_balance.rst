@@ -91,3 +91,44 @@ branch came 21 ps earlier in round 1.
 estimate the groups now lie within 16 ps of each other at SS and 13 ps at
 FF, against 55 ps at C5. Hold repair after the tree added 1,541 buffers
 (C5: 1,670).
+
+R7: route and timing ECO on tree C6
+-----------------------------------
+
+R7 routed C6's database on commit 4dbe2c8. Global route ended without
+overflow in 3 minutes. Before repair the flow's timing read -22.1 ps of
+setup, on a path that only the flow's constraints hold: ``scan_en`` into the
+``ring_clk`` domain's clock gate under the flow's ``set_max_delay`` from
+``core_clk`` to ``ring_clk``; the sign-off modes hold ``scan_en`` by case
+analysis and do not time it. After repair setup read +6.0 ps, with 1,132 hold
+buffers. Detailed route ended with 0 violations after 5 passes (46 minutes).
+
+On the extracted routes (report ``6_3_eco_before``) setup read +18.6 ps at
+SS, and hold -30.1 ps at FF (TNS -1,266.8 ps) on 435 endpoints, all
+``pipe_req_addr`` and ``pipe_req_tag`` inputs of ``u_pipe1`` and
+``u_pipe3``: on the routes, the southern partitions' registers are still
+clocked after the top's at FF. The ECO's repair added 126 hold buffers and
+resized others, 547 new or resized cells in all; its second pass and the
+buffers by name then found nothing left on the ECO's parasitics.
+
+Its detailed route did not end:
+
+.. code-block:: text
+
+    [ERROR DRT-1231] Pin u_spine.g_bank\[5\].u_bank.captured_suffix\[17\]_reg/SE does not have access point
+
+The pin is a scan flop's, on a net that the ECO had not touched. A second
+attempt, with the wires of the 998 cells beside new or resized ones
+destroyed as well (2,190 nets), stopped on the same pin, and a third, in
+the same session with that cell's nets destroyed, on
+``cmd_l1_data[16]_reg/SE``. The route of the whole top from new guides, in
+the route stage, never met the error (runs R4, R7). The ECO stage
+(``flow/celaeno_lpm/eco.tcl``) therefore now routes the whole top again
+after the repair: it destroys every signal wire, clears the access points
+that the first route stored, makes new guides with a whole global route,
+pads each new or resized cell by one site, and retries a route that still
+stops on DRT-1231 with the named cell's nets destroyed. The ECO keeps
+12 ps of hold at FF in place of 8, since the route after the ECO moved these
+inputs by up to 11 ps in runs R4 to R6. R7 was cut off before that
+version's route ended, and its build folder was lost; the top was built
+again from an empty folder (run R8).

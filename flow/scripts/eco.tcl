@@ -27,6 +27,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+# Slew and load limits on the extracted routes. The estimates before routing read a few
+# long nets of many loads below their limits that the routes put over them (run P7: 59
+# pins of a 96-load select net in the partition at up to 0.387 ns, against 0.32 ns).
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose
 

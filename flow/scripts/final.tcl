@@ -54,6 +54,13 @@ foreach line [split [read $channel] \n] {
   }
 }
 close $channel
+
+# Slew and load limits on the extracted routes, from the Liberty and the SDC
+set electrical [sta::max_slew_violation_count]
+set electrical_cap [sta::max_capacitance_violation_count]
+report_check_types -max_slew -max_capacitance -violators > [file join $reports 6_final_electrical.txt]
+
 set channel [open [file join $reports 6_final.txt] a]
 puts $channel "detailed route: $violations violations"
+puts $channel "slew limit missed at $electrical pins, load limit at $electrical_cap pins"
 close $channel
