@@ -20,15 +20,15 @@ lpm_pipe,bench_deep_latency_cycles,13
 lpm_pipe,bench_lookup_rate,0.999
 lpm_pipe,bench_virus_from_ns,2714.3
 lpm_pipe,bench_virus_to_ns,5213.3
-lpm_pipe,cell_area_um2,1002.51
+lpm_pipe,cell_area_um2,1002.75
 lpm_pipe,core_area_um2,12480.3
 lpm_pipe,die_area_um2,12480.3
 lpm_pipe,excepted_endpoints,0
 lpm_pipe,exceptions,4
-lpm_pipe,hold_slack_ns,0.00852
+lpm_pipe,hold_slack_ns,0.008558
 lpm_pipe,period_ns,0.833
-lpm_pipe,power_mw,24.6107
-lpm_pipe,setup_slack_ns,0.004896
+lpm_pipe,power_mw,24.6126
+lpm_pipe,setup_slack_ns,0.004547
 lpm_pipe,synth_cells,5449
 lpm_pipe,timed_endpoints,9706
-lpm_pipe,wire_length_um,91149.2
+lpm_pipe,wire_length_um,91132.3
