@@ -383,3 +383,53 @@ cells without macros. Each run has a record beside this table.
      - 
      - 30,216, 5,251
      - :doc:`c6_top_clock_balance`
+   * - R7
+     - celaeno_lpm
+     - route
+     - +18.6
+     - 0
+     - -30.1 (FF)
+     - 0
+     - 0
+     - ECO route stopped (DRT-1231)
+     - :doc:`c6_top_clock_balance`
+   * - P7
+     - lpm_pipe
+     - route
+     - +4.7
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 7,090, 1,002.4
+     - :doc:`p7_pipe_rebuild`
+   * - S10
+     - lpm_pipe
+     - sign-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - slew 0.387 ns > 0.32
+     - :doc:`p7_pipe_rebuild`
+   * - P8
+     - lpm_pipe
+     - route
+     - +4.7
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 7,091, 1,002.8
+     - :doc:`p7_pipe_rebuild`
+   * - S11
+     - lpm_pipe
+     - sign-off
+     - +4.5
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 7,091, 1,002.8
+     - :doc:`p7_pipe_rebuild`
