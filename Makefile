@@ -160,6 +160,10 @@ export BLACK_BOX_CELLS ?=
 CTS_TCL ?= flow/scripts/cts.tcl
 # A level may wrap the timing ECO in a script of its own, flow/LEVEL/eco.tcl.
 ECO_TCL := $(firstword $(wildcard flow/$(LEVEL)/eco.tcl) flow/scripts/eco.tcl)
+# A level may wrap the final stage too, flow/LEVEL/final.tcl, with scripts of its own
+# (FINAL_INPUTS).
+FINAL_TCL := $(firstword $(wildcard flow/$(LEVEL)/final.tcl) flow/scripts/final.tcl)
+FINAL_INPUTS := $(if $(wildcard flow/$(LEVEL)/final.tcl),$(wildcard flow/$(LEVEL)/hold_swap.tcl))
 CTS_INPUTS ?=
 LEVEL_INPUTS ?=
 
@@ -186,7 +190,7 @@ HASH_cts := $(call digest,$(HASH_place),$(OPENROAD_COMMON) $(CTS_TCL) flow/scrip
 HASH_wires := $(call digest,$(HASH_cts),$(OPENROAD_COMMON) flow/scripts/route.tcl flow/scripts/report.tcl)
 HASH_eco := $(call digest,$(HASH_wires),$(OPENROAD_COMMON) flow/scripts/extract.tcl $(sort flow/scripts/eco.tcl $(ECO_TCL)) \
   flow/scripts/report.tcl)
-HASH_route := $(call digest,$(HASH_eco),$(OPENROAD_COMMON) flow/scripts/final.tcl flow/scripts/supplies.tcl \
+HASH_route := $(call digest,$(HASH_eco),$(OPENROAD_COMMON) $(sort flow/scripts/final.tcl $(FINAL_TCL)) $(FINAL_INPUTS) flow/scripts/supplies.tcl \
   flow/scripts/clock_tree.tcl flow/scripts/report.tcl flow/scripts/stream.py flow/scripts/image.tcl)
 
 # A stage is stale when its stamp holds another hash or its result is missing.
@@ -262,7 +266,7 @@ $(STAMPS)/eco: $(call stale,eco,$(OUT)/6_3_eco.odb) | $(STAMPS)/wires
 
 $(STAMPS)/route: $(call stale,route,$(OUT)/6_final.gds) | $(STAMPS)/eco
 	@echo "$(LEVEL): fill, final views and GDS"
-	$(call run,$(OPENROAD) flow/scripts/final.tcl,6_final)
+	$(call run,$(OPENROAD) $(FINAL_TCL),6_final)
 	$(call run,$(PYTHON) flow/scripts/stream.py $(OUT)/6_final.def $(OUT)/6_final.gds,6_stream)
 	$(call run,IMAGE_DB=6_final.odb IMAGE_NAME=6_final.png IMAGE_ROUTED=1 IMAGE_WIDTH=600 QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/scripts/image.tcl,6_final_image)
 	@sed 's/^/  /' $(REPORTS_DIR)/6_final_clock.txt $(REPORTS_DIR)/6_final.txt

@@ -1,0 +1,120 @@
+# Hold mending by Vt swap on the routed ECO database: the list of swaps
+# Run by flow/celaeno_lpm/final.tcl in a session of its own, because extraction drops the
+# router's patches from the database in memory. It extracts the ECO's routes, finds each
+# endpoint whose hold at FF is short of HOLD_SWAP_MARGIN_PS, and swaps cells on its data
+# path, the launching register among them, to a slower Vt of the same size (SLVT to LVT,
+# LVT to RVT). ASAP7's flavors of a
+# cell share its footprint and pin shapes, so a swap leaves every route valid and needs
+# no routing. A swap stays only where setup at SS through the cell keeps
+# HOLD_SWAP_SETUP_MARGIN_PS. The swaps go to 6_4_hold_swaps.txt, one "cell old new" a
+# line, which the final stage applies before fill.
+source flow/scripts/open.tcl
+set hold_margin $::env(HOLD_SWAP_MARGIN_PS)
+set setup_margin $::env(HOLD_SWAP_SETUP_MARGIN_PS)
+
+read_libraries
+read_db [file join $out 6_3_eco.odb]
+set block [ord::get_db_block]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef [file join $out 6_4_hold_swap.spef]
+write_spef $spef
+source $::env(SET_RC_TCL)
+set ::clock_tree_built 1
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+read_constraints
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+
+# The next slower flavor of a cell, or nothing
+proc slower_master {name} {
+  if {[regexp {^(.*_ASAP7_75t_)(SL|L)$} $name -> base vt]} {
+    set next [expr {$vt eq "SL" ? "L" : "R"}]
+    if {[llength [get_lib_cells -quiet */${base}${next}]]} {
+      return ${base}${next}
+    }
+  }
+  return ""
+}
+
+proc worst_slack {min_max corner args} {
+  set paths [find_timing_paths -path_delay $min_max -corner $corner {*}$args \
+    -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+set swaps {}
+set tried {}
+for {set round 1} {$round <= 6} {incr round} {
+  set paths [find_timing_paths -path_delay min -corner fast -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max $hold_margin]
+  utl::info FLW 40 "hold swap round $round: [llength $paths] endpoints under [format %.1f $hold_margin] ps at FF"
+  if {[llength $paths] == 0} {
+    break
+  }
+  # Names first: a swap retimes the design and frees the path objects.
+  set work {}
+  foreach path $paths {
+    set name [get_full_name [get_property $path endpoint]]
+    # The cells of the data path, from the endpoint back to the launching register
+    set cells {}
+    foreach point [lrange [lreverse [get_property $path points]] 1 end] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} {
+        lappend cells [get_full_name [get_cells -of_objects $pin]]
+      }
+    }
+    lappend work $name $cells
+  }
+  set progress 0
+  foreach {name cells} $work {
+    set endpoint [get_pins -quiet $name]
+    if {[llength $endpoint] == 0} {
+      set endpoint [get_ports $name]
+    }
+    foreach inst_name $cells {
+      set cell [get_cells $inst_name]
+      set old [get_property $cell ref_name]
+      if {[dict exists $tried "$inst_name $old"]} {
+        continue
+      }
+      dict set tried "$inst_name $old" 1
+      set new [slower_master $old]
+      if {$new eq ""} {
+        continue
+      }
+      set hold_before [worst_slack min fast -to $endpoint]
+      if {$hold_before >= $hold_margin} {
+        break
+      }
+      replace_cell $cell [lindex [get_lib_cells */$new] 0]
+      set setup [worst_slack max slow -through [get_pins -of_objects $cell -filter "direction == output"]]
+      set hold [worst_slack min fast -to $endpoint]
+      if {$setup < $setup_margin || $hold <= $hold_before} {
+        replace_cell $cell [lindex [get_lib_cells */$old] 0]
+        continue
+      }
+      utl::info FLW 41 "hold swap $inst_name $old -> $new: hold at $name [format %.1f $hold_before] -> [format %.1f $hold] ps, setup through it [format %.1f $setup] ps"
+      lappend swaps [list $inst_name $old $new]
+      incr progress
+    }
+  }
+  if {$progress == 0} {
+    break
+  }
+}
+
+set hold [worst_slack min fast]
+set setup [worst_slack max slow]
+utl::info FLW 42 "[llength $swaps] hold swaps; hold at FF [format %.1f $hold] ps, setup at SS [format %.1f $setup] ps"
+set channel [open [file join $out 6_4_hold_swaps.txt] w]
+foreach swap $swaps {
+  puts $channel [join $swap " "]
+}
+close $channel
