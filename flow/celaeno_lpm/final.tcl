@@ -12,7 +12,6 @@ exec openroad -no_init -no_splash -exit -threads [ord::thread_count] \
 
 rename filler_placement filler_placement_once
 proc filler_placement {args} {
-  set block [ord::get_db_block]
   set channel [open [file join $::out 6_4_hold_swaps.txt]]
   set count 0
   foreach line [split [string trim [read $channel]] \n] {
@@ -20,11 +19,12 @@ proc filler_placement {args} {
       continue
     }
     lassign $line name old new
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old} {
+    # STA's names: the database escapes the brackets of these names.
+    set cell [get_cells -quiet $name]
+    if {[llength $cell] != 1 || [get_property $cell ref_name] ne $old} {
       utl::error FLW 43 "hold swap names $name as $old, which the database does not hold"
     }
-    replace_cell [get_cells $name] [lindex [get_lib_cells */$new] 0]
+    replace_cell $cell [lindex [get_lib_cells */$new] 0]
     incr count
   }
   close $channel
