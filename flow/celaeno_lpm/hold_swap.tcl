@@ -40,8 +40,9 @@ proc slower_master {name} {
   return ""
 }
 
+# The worst over every path group, as the stage reports read it
 proc worst_slack {min_max corner args} {
-  set paths [find_timing_paths -path_delay $min_max -corner $corner {*}$args \
+  set paths [find_timing_paths -path_delay $min_max -corner $corner {*}$args -sort_by_slack \
     -group_path_count 1 -endpoint_path_count 1]
   if {[llength $paths] == 0} {
     return 1e9
