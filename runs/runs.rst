@@ -433,3 +433,33 @@ cells without macros. Each run has a record beside this table.
      - 0
      - 7,091, 1,002.8
      - :doc:`p7_pipe_rebuild`
+   * - T9
+     - celaeno_lpm
+     - place
+     - +13.8
+     - 0
+     - +1.7 (FF)
+     - 
+     - 
+     - 27,264, 4,861.4
+     - :doc:`r8_top_rebuild`
+   * - C7
+     - celaeno_lpm
+     - tree
+     - +8.2
+     - 0
+     - +4.8 (FF)
+     - 
+     - 
+     - 30,259, 5,256.0
+     - :doc:`r8_top_rebuild`
+   * - R8
+     - celaeno_lpm
+     - route
+     - +15.2
+     - 0
+     - +1.9 (FF)
+     - 0
+     - 0
+     - 33,208, 5,477.0
+     - :doc:`r8_top_rebuild`
