@@ -3,19 +3,19 @@ celaeno_lpm,bench_deep_latency_cycles,13
 celaeno_lpm,bench_lookup_rate,0.999
 celaeno_lpm,bench_virus_from_ns,2714.3
 celaeno_lpm,bench_virus_to_ns,5213.3
-celaeno_lpm,cell_area_um2,5419.68
+celaeno_lpm,cell_area_um2,5477.02
 celaeno_lpm,core_area_um2,120374
 celaeno_lpm,die_area_um2,121125
 celaeno_lpm,excepted_endpoints,540
 celaeno_lpm,exceptions,9
-celaeno_lpm,hold_slack_ns,-0.003174
+celaeno_lpm,hold_slack_ns,0.001857
 celaeno_lpm,max_delays_ns,0.833
 celaeno_lpm,period_ns,0.833
-celaeno_lpm,power_mw,187.003
-celaeno_lpm,setup_slack_ns,0.004557
+celaeno_lpm,power_mw,187.023
+celaeno_lpm,setup_slack_ns,0.015108
 celaeno_lpm,synth_cells,25246
 celaeno_lpm,timed_endpoints,57597
-celaeno_lpm,wire_length_um,426501
+celaeno_lpm,wire_length_um,429074
 lpm_pipe,bench_deep_latency_cycles,13
 lpm_pipe,bench_lookup_rate,0.999
 lpm_pipe,bench_virus_from_ns,2714.3
