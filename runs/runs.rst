@@ -463,3 +463,33 @@ cells without macros. Each run has a record beside this table.
      - 0
      - 33,208, 5,477.0
      - :doc:`r8_top_rebuild`
+   * - S12
+     - celaeno_lpm
+     - sign-off
+     - +15.1
+     - 0
+     - +1.9 (FF)
+     - 0
+     - 0
+     - 33,208, 5,477.0
+     - :doc:`s12_top_signoff`
+   * - L2
+     - lpm_pipe
+     - release
+     - +4.5
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS
+     - :doc:`s12_top_signoff`
+   * - L3
+     - celaeno_lpm
+     - release
+     - +15.1
+     - 0
+     - +1.9 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS
+     - :doc:`s12_top_signoff`
