@@ -8,7 +8,9 @@ chip team needs to place, power, clock, time and test the block. The ports and
 their behaviour are in :doc:`interface`, and the reasons behind the sizes are
 in :doc:`specification`.
 
-The block is not signed off yet. Every figure below names the run that
+Both levels pass sign-off (runs S11 and S12), but the project's flat timing
+across the levels misses hold by 5.0 ps at FF, so the block is not closed
+and release 1.0 is not declared. Every figure below names the run that
 produced it, and the figures are kept in one table at the end of this page,
 so they can be updated in one place as new runs land.
 
@@ -186,7 +188,7 @@ partition pass straight through the top to its pins.
    * - Chains
      - Where
      - Clock
-     - Flops a chain (stitch of run T8)
+     - Flops a chain (stitch of run T9)
    * - 0 to 15
      - ``u_pipeK`` has 4K to 4K+3
      - ``core_clk``
@@ -261,9 +263,11 @@ first, which takes hours from a clean checkout, and with current routed
 databases it runs only the view steps (18 minutes on four threads). Every
 view is then read back by a tool that uses it, and the read-back stops the
 make on a missing or empty view. Its results are in
-``build/LEVEL/reports/7_views_*.txt``. On the databases of runs P6 and R6,
-the top's read-back gave setup +4.4 ps and hold -3.5 ps at FF in ``func``
-(sign-off S8: +4.6 ps and -3.2 ps). On the databases of runs S3 and S4,
+``build/LEVEL/reports/7_views_*.txt``. On the databases of runs P8 and R8,
+the top's read-back gave setup +15.2 ps and hold +1.9 ps at FF in ``func``
+and ``bist``, and hold +1.2 ps in ``shift`` (sign-off S12: +15.1 ps, and
++1.9 ps of hold in every mode; the 0.7 ps in ``shift`` was not traced). On
+the databases of runs S3 and S4,
 the top's read-back gave the setup and hold slack of S4 to the 0.1 ps in all
 three modes, with the partitions as their views, and the partition's stayed
 within 0.2 ps of S3 in ``func`` and ``bist``.
@@ -349,8 +353,8 @@ propagated clocks.
 
 The views of run S4 were written with ``VIEW_SDC_DIR`` naming a copy of
 the constraints of commit d55d813, because that database predates the
-BIST-active register copies. The views of runs P6 and R6 were written from
-the committed constraints, and every view was read back (runs L1 and S8).
+BIST-active register copies. The views of runs P8 and R8 were written from
+the committed constraints, and every view was read back.
 
 Virus vector set
 ----------------
@@ -409,43 +413,43 @@ Figures
      - Run
    * - top outline
      - 348.03 x 348.03 um (121,125 um2)
-     - T8
+     - T9
    * - partition outline
      - 86.886 x 143.64 um (12,480 um2)
-     - S7
+     - S11
    * - power at the virus workload, typical corner
      - 187.0 mW, with each partition at 24.61 mW and each bank at 8 mW
-     - S8, S7
+     - S12, S11
    * - static IR drop, top, at virus power
-     - 0.983% on VDD, 1.014% on VSS (7.1 mV worst), limit 2.0%
-     - S8
+     - 1.020% on VDD, 1.025% on VSS (7.17 mV worst), limit 2.0%
+     - S12
    * - static IR drop, partition, at virus power
-     - 0.221% on VDD, 0.186% on VSS, limit 0.4%
-     - S7
+     - 0.221% on VDD, 0.185% on VSS, limit 0.4%
+     - S11
    * - IR drop of both levels added
-     - 1.076% at worst (``u_pipe2``, VSS), 1.345% at 1.25 times, limit 2.4%
-     - S8
+     - 1.078% at worst (``u_pipe2``, VDD), 1.347% at 1.25 times, limit 2.4%
+     - S12
    * - ``core_clk`` arrival at the top's registers (port budget reference)
-     - 335.1 to 396.4 ps SS (mean 364.9), 213.8 to 253.7 ps FF (mean 228.4)
-     - R6
+     - 390.7 to 436.9 ps SS (mean 412.8), 239.8 to 280.5 ps FF (mean 257.5)
+     - R8
    * - ``core_clk`` flat insertion, every register and macro of both levels
-     - 332.0 to 472.3 ps SS (mean 384.4), 209.2 to 314.4 ps FF (mean 245.1),
+     - 371.1 to 460.2 ps SS (mean 417.2), 231.7 to 312.3 ps FF (mean 266.2),
        limit 595 ps
-     - S8
+     - S12
    * - ``core_clk`` flat skew
-     - 140.3 ps SS, 105.2 ps FF, limit 100 ps (missed: the southern
-       partitions' registers are clocked 60 to 80 ps after the top's)
-     - S8
+     - 89.1 ps SS, 80.6 ps FF, limit 100 ps; the registers of ``u_pipe1``
+       and ``u_pipe3`` are clocked about 40 ps after the top's at FF
+     - S12
    * - ``ring_clk`` arrival at its registers
-     - 169.1 to 196.1 ps SS (mean 187.3), 94.0 to 106.0 ps FF (mean 101.8)
-     - S8
+     - 169.0 to 197.9 ps SS (mean 189.4), 94.0 to 106.5 ps FF (mean 102.8)
+     - R8
    * - worst setup and hold slack, top
-     - +4.6 ps SS; -3.2 ps FF (six inputs of the southern partitions);
-       flat between the levels -26.1 ps SS and -11.9 ps FF
-     - S8
+     - +15.1 ps SS; +1.9 ps FF; flat between the levels +0.9 ps SS and
+       -5.0 ps FF (46 endpoints into ``u_pipe3``, open)
+     - S12
    * - worst setup and hold slack, partition
-     - +4.9 ps SS, +8.5 ps FF
-     - S7
+     - +4.5 ps SS, +8.6 ps FF
+     - S11
    * - scan flops on chains
      - 12,899
-     - S8
+     - S12

@@ -364,7 +364,12 @@ until every group of registers comes within half a delay buffer (about
 20 ps, judged on the mean of the slow and fast corners) of the latest group
 that has none. The balance is made on the placement estimate, and the tree
 builder gives the root nets no double spacing, which the estimate cannot
-see. Run C6 in ``runs/`` gives the figures.
+see. Run C6 in ``runs/`` gives the figures. On the routes of run R8 the
+top's tree came 39 ps (FF) and 60 ps (SS) earlier than on that estimate,
+while the branches kept their figures, so ``u_pipe1``'s and ``u_pipe3``'s
+registers are clocked about 40 ps after the top's at FF (run S12). Flat
+skew stays within its limit (89.1 ps at SS), but the inputs of ``u_pipe3``
+lose that much hold; balancing on routed figures is open.
 
 Floorplan
 ---------

@@ -9,53 +9,56 @@ first-level table in eight `fakeram_256x64` macros, and routes longer than
 match is returned to the pipe's reorder buffer. Tables are loaded through a
 16-bit register ring at 250 MHz.
 
-![Top level, routed (run R6)](runs/celaeno_lpm_route.png)
+![Top level, routed (run R8)](runs/celaeno_lpm_route.png)
 
-The design is **not signed off**. The partition `lpm_pipe`, rebuilt from an
-empty build folder (run P6), says SIGNOFF PASS in its whole run (S7) and in
-its release run (L1). The top was rebuilt from an empty folder on commit
-122cfc8 (runs T8, C5, R4, R6). Its whole sign-off run S8 passes DRC, LVS,
-IR, power, setup, clock and electrical checks, but misses hold at FF by
-3.2 ps on six inputs of the southern partitions, and the project's flat
-timing finds the same cause larger: hold -11.9 ps and setup -26.1 ps
-between the levels, and 140 ps of flat skew against 100 ps. The southern
-partitions' clock branches reach their registers 60 to 80 ps after the
-top's own; closing that reruns the top from its tree. Release 1.0 is
-therefore not declared. Every open item stands in `signoff/pending` with
-its figure and cause.
+Both levels say SIGNOFF PASS on one build from an empty build folder: the
+partition `lpm_pipe` in its whole run S11 and its release run L2, the top
+`celaeno_lpm` in its whole run S12 and its release run L3 (flow runs P7,
+P8, T9, C7 and R8). The design is still **not closed**: the project's own
+flat timing across both levels misses hold by 5.0 ps at FF on 46 endpoints
+into `u_pipe3`, 45 of them from `u_control`'s fan-out registers into the
+partition's L1 update registers. Two measured causes stand behind it: the
+partition's timing models leave out its own derates and the clock pin's
+slew (up to 7.9 ps and 4.4 ps of hold), and the top's tree runs about 40 ps
+faster at FF on its routes than on the estimate that balanced it, so the
+southern partitions are clocked late. Release 1.0 is therefore not
+declared. Every open item stands in `signoff/pending` with its figure and
+cause.
 
 ## Targets and results
 
 Each figure names the run that made it. Flow and sign-off runs are recorded
-in runs/ (runs.rst has the table). The partition's figures come from runs P6,
-S7 and L1, built on an empty folder from commit 33c63c6 (the partition's
-inputs have not changed since). The top's figures come from runs T8 to R6 and
-its sign-off S8, one build from an empty folder across commits d6e733a to
-122cfc8 (the flow's inputs are those of commit 122cfc8). The own checks ran
-on S8's netlists and parasitics. "bench", "mutants" and
-"coverage" are those checks of `make ci` in a clean clone of commit 35c56d6.
+in runs/ (runs.rst has the table). All figures come from one build from an
+empty build folder, made as separate make targets while the flow changed
+(commits a8d8c14 to e58ced2): the partition's flow inputs are those of
+commit acc4ebe (runs P7, P8, sign-off S11), the top's those of commit
+e58ced2 (runs T9, C7, R8, sign-off S12 and release L3 on commit d4e82be,
+whose flow inputs are the same), and the partition's release run L2 ran on
+e58ced2. No single `make signoff` from a clean checkout of one commit was
+run. The own checks ("checks") ran on S11 and S12 (`make checks`, record
+S12). "bench", "mutants" and "coverage" are those checks of S12 and S11.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Lookup rate, slowest pipe, half deep, one update per 1,000 cycles | at least 0.992 | 0.999 | bench `throughput` |
 | Deep latency without contention | at most 14 cycles | 13 | bench `latency` |
-| Setup, slow corner, 5% OCV, 25 ps uncertainty | no negative slack | partition +4.9 ps; top met (S8; +4.4 ps in the flow's final timing); flat between levels -26.1 ps (3 endpoints into `u_pipe3`), inside each level met | S7, S8, R6 |
-| Hold, fast corner | no negative slack | partition +8.5 ps; top -3.2 ps (6 inputs of the southern partitions); flat between levels -11.9 ps (128 endpoints), inside each level met | S7, S8 |
-| Clock insertion, flat | at most 595 ps | 472.3 ps SS, 314.4 ps FF | S8 (`flat_clock`) |
-| Clock skew, flat | at most 100 ps | 140.3 ps SS, 105.2 ps FF (missed: the southern partitions are clocked late) | S8 (`flat_clock`) |
-| Partition utilization | 53% | 53.2% routed, without fill | P6 |
-| SLVT share | at most 28% of cells | 1.6% partition, 4.3% top | P6, R6 |
-| Channels | at most 12 um | 10.0 um partition, 10.8 um top | P6, R6 (`layout_figures.py`) |
-| Static IR drop, partition at virus power | at most 0.4% | 0.221% (VDD), 0.186% (VSS) | S7 |
-| Static IR drop, top at virus power | at most 2.0% | 0.983% on VDD, 1.014% on VSS | S8 |
-| IR sum of both levels at virus power | at most 2.4% (3% at 1.25x) | 1.076% at worst (`u_pipe2`, VSS), 1.345% at 1.25x | S8 (`ir_sum.py`) |
-| Routing | M1 to M6 in a partition, M7 at the top | partition 0 violations; top on M2 to M7, 0 violations | S7, S8 |
-| DRC, LVS | clean | both pass at both levels | S7, S8 |
-| Macro power | 2.5 and 8 mW per fakeram, each partition at its own power | met at both levels | S7, S8 (`macro_power.py`) |
-| Scan | at most 800 flops a chain, one domain | 27 chains shift on the final netlists, longest 723 flops, both reset synchronizers off the chains | S8 (`scan_shift.py`) |
-| BIST on the final netlists | all 40 macros | March C- on 32 L1 macros and 8 banks, bench passes | S8 (`gatesim_bist.py`) |
-| Cells | about 98,000 placed | 60,863 (4 x 7,091 + 32,499) | P6, R6 |
-| Mutants, coverage | 26 of 30, 14 of 20 control; 90% lines and branches | 26 of 30, 18 of 20; 100% lines, 99.35% branches | signoff `mutants`, `coverage` |
+| Setup, slow corner, 5% OCV, 25 ps uncertainty | no negative slack | partition +4.5 ps; top +15.1 ps; flat between the levels +0.9 ps, inside each level met | S11, S12, checks |
+| Hold, fast corner | no negative slack | partition +8.6 ps; top +1.9 ps; flat between the levels **-5.0 ps** (46 endpoints into `u_pipe3`), inside each level met | S11, S12, checks |
+| Clock insertion, flat | at most 595 ps | 460.2 ps SS, 312.3 ps FF | checks (`flat_clock`) |
+| Clock skew, flat | at most 100 ps | 89.1 ps SS, 80.6 ps FF | checks (`flat_clock`) |
+| Partition utilization | 53% | 53.2% routed, without fill | P8 |
+| SLVT share | at most 28% of cells | 1.6% partition, 4.6% top | P8, R8 |
+| Channels | at most 12 um | 10.0 um partition, 10.8 um top | checks (`layout_figures.py`) |
+| Static IR drop, partition at virus power | at most 0.4% | 0.221% (VDD), 0.185% (VSS) | S11 |
+| Static IR drop, top at virus power | at most 2.0% | 1.020% on VDD, 1.025% on VSS | S12 |
+| IR sum of both levels at virus power | at most 2.4% (3% at 1.25x) | 1.078% at worst (`u_pipe2`, VDD), 1.347% at 1.25x | checks (`ir_sum.py`) |
+| Routing | M1 to M6 in a partition, M7 at the top | partition 0 violations; top on M2 to M7, 0 violations | S11, S12 |
+| DRC, LVS | clean | both pass at both levels | S11, S12 |
+| Macro power | 2.5 and 8 mW per fakeram, each partition at its own power | met at both levels; 187.0 mW at the top, 24.61 mW per partition | S11, S12, checks (`macro_power.py`) |
+| Scan | at most 800 flops a chain, one domain | 27 chains shift on the final netlists, longest 723 flops, both reset synchronizers off the chains | checks (`scan_shift.py`) |
+| BIST on the final netlists | all 40 macros | March C- on 32 L1 macros and 8 banks, bench passes | checks (`gatesim_bist.py`) |
+| Cells | about 98,000 placed | 61,572 (4 x 7,091 + 33,208) | P8, R8 |
+| Mutants, coverage | 85% of 30, 70% of 20 control; 90% lines and branches | top 30 of 30, 19 of 20 (mutant 92, `rtl/lpm_bist.sv:74`, survives); partition 30 of 30, 20 of 20; lines 100%, branches 99.68% top and 100% partition | S12, S11 |
 
 Cell counts at first synthesis, with `PIVOTS` = 6 (the largest allowed, and
 the nearest to the planned size): `lpm_pipe` 5,437 cells against 20,000
@@ -66,20 +69,28 @@ added to reach a size.
 
 ## Release
 
-Release 1.0 is **not declared**. The partition's release run L1
-(`signoff run signoff/lpm_pipe.toml --release`) says SIGNOFF PASS. The top's
-release run was not made, since its whole run S8 is not a pass: hold at FF
-misses by 3.2 ps on six inputs of the southern partitions, and the project's
-flat timing and flat skew miss between the levels for the same reason.
+Release 1.0 is **not declared**. The release runs of both levels say
+SIGNOFF PASS: `signoff run signoff/lpm_pipe.toml --release` (run L2) and
+`signoff run signoff/celaeno_lpm.toml --release` (run L3). What keeps the
+release back:
 
-Closed since the last release candidate (run S4): the BIST-active path
-(DR-6), the scan-enable and clock slew at the split gates, the spacing at
-stacked banks, the crossings' names, the scan chains' reset synchronizers,
-the partition's pin budget, and the strips' and channels' rows (DR-7).
-Open: the southern partitions' clock branches, which need a faster branch
-or a tree balanced to them, and then a `make signoff` from a clean checkout
-of one commit. The hand-off views of both levels were built and read back
-on the databases of runs P6 and R6 (`make views`).
+- the project's flat timing across both levels misses hold by 5.0 ps at FF
+  on 46 endpoints into `u_pipe3` (`signoff/pending`, row `flat_timing`);
+  the fix is partition models written with the partition's derates and
+  the clock pin's slew, and a top tree balanced on routed figures, which
+  reruns the top from its abstract;
+- no single `make signoff` from a clean checkout of one commit was run;
+  the figures above come from one build from an empty folder made as
+  separate targets while the flow changed;
+- at the top, control mutant 92 (`rtl/lpm_bist.sv:74`, an engine that
+  reports done while idle) survives; the partition's bench catches it.
+
+Closed since the last release candidate (run S8): the top's hold at FF
+(S8: -3.2 ps; S12: +1.9 ps), flat clock skew (S8: 140.3 ps; now 89.1 ps),
+the partition's slew at one 96-load net (S10), and the ECO's detailed
+route, which had stopped on DRT-1231 (R7). The hand-off views of both
+levels were built and read back on the databases of runs P8 and R8
+(`make views`).
 
 ## RTL freeze
 
