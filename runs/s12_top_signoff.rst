@@ -39,7 +39,12 @@ The control mutant that survives at the top is number 92,
 ``rtl/lpm_bist.sv:74``: ``bist_active_q`` stuck at 1 in the term that ends a
 BIST run, in ``u_pipe3``. An engine so changed reports done in every idle
 cycle. The partition's bench catches it (S11: 20 of 20); the top's bench
-does not, and no test was added for it in this run.
+does not, and no test was added for it. By reading ``ctl_sequencer.sv`` and
+``ctl_registers.sv`` (not by a run): the sequencer then counts that engine
+done from the first cycles of a run, and records its stale result, but the
+five engines' runs end in the same cycle, so the real result overwrites it
+before the run is marked complete, and nothing at the top's ports changes.
+Such a mutant may be equivalent at the top; that was not proved.
 
 The release runs, on commit e58ced2 (L2) and d4e82be (L3):
 
