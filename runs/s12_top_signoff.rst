@@ -42,8 +42,9 @@ cycle. The partition's bench catches it (S11: 20 of 20); the top's bench
 does not, and no test was added for it. By reading ``ctl_sequencer.sv`` and
 ``ctl_registers.sv`` (not by a run): the sequencer then counts that engine
 done from the first cycles of a run, and records its stale result, but the
-five engines' runs end in the same cycle, so the real result overwrites it
-before the run is marked complete, and nothing at the top's ports changes.
+five engines run the same March C- over 256 addresses from one start, so
+the real result should arrive while the run is still open and overwrite
+it, leaving nothing different at the top's ports.
 Such a mutant may be equivalent at the top; that was not proved.
 
 The release runs, on commit e58ced2 (L2) and d4e82be (L3):
