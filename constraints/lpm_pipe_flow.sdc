@@ -33,6 +33,14 @@ if {![info exists ::timing_model_view]} {
 # 633 ps to the top. core_rst_n and upd_valid are the exceptions, because they enter the
 # next-state logic of the ready and valid registers directly. They get 350 ps here and
 # 483 ps at the top.
+# A pipe_ input may also change up to 40 ps before our mean clock arrival. The top
+# launches its pipe ports at its own registers' mean arrival, and its tree clocks the
+# partitions later than its own registers: flat timing of run R8 at FF found the top's
+# registers at 257.5 ps on average and u_pipe3's at 296.0 to 312.3 ps. With a minimum of 0
+# the window at pipe_req_valid was too narrow for the top to mend: the path into
+# lookup_valid_reg needed hold delay (-2.9 ps flat) while the path into ctl_idle_reg had
+# +0.9 ps of setup. The early budget puts that delay on the short paths inside the
+# partition, where the long ones do not pass through it.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
@@ -40,7 +48,7 @@ set outside [at_mean_arrival core_clk]
 set pipe_inputs [get_ports {pipe_req_valid pipe_req_addr[*] pipe_req_tag[*]}]
 set pipe_outputs [get_ports {pipe_req_ready pipe_rsp_valid pipe_rsp_hop[*] pipe_rsp_tag[*] pipe_rsp_miss}]
 set_input_delay {*}$outside -max 420 $pipe_inputs
-set_input_delay {*}$outside -min 0 $pipe_inputs
+set_input_delay {*}$outside -min -40 $pipe_inputs
 set_output_delay {*}$outside -max 420 $pipe_outputs
 set_output_delay {*}$outside -min 0 $pipe_outputs
 
