@@ -316,7 +316,7 @@ $(VIEW_FINAL) &: $(STAMPS)/route flow/scripts/views_final.tcl
 	@echo "$(LEVEL): abstract, netlists and parasitics"
 	$(call run,$(OPENROAD) flow/scripts/views_final.tcl,7_views_final)
 
-$(VIEW_NAME)_%.lib: $(VIEW_NAME)_%.spef flow/scripts/views.tcl $(SDC_FLOW)
+$(VIEW_NAME)_%.lib: $(VIEW_NAME)_%.spef flow/scripts/views.tcl flow/scripts/model_ocv.tcl $(SDC_FLOW)
 	@echo "$(LEVEL): $* timing model"
 	$(call run,VIEW_CORNER=$* $(OPENROAD) flow/scripts/views.tcl,7_views_$*)
 

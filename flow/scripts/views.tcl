@@ -1,4 +1,4 @@
-# Timing model of a routed level, one corner a session
+# Timing model of a routed level, one corner a session, with the derates' loss added
 # With both corners loaded, the fast model would take the slow clock-to-output.
 source flow/scripts/open.tcl
 set corner $::env(VIEW_CORNER)
@@ -36,6 +36,30 @@ proc ::sta::set_drive_cell_cmd {library cell port args} {
 set spef [file join $views ${design}_$corner.spef]
 read_spef $spef
 read_constraints
+
+# Clock pins' slew
+# The model's arcs are single values, taken at the clock pins' slew of this session. A
+# tree like the top's reaches a partition's clock pin with about 23 ps at FF and 37 ps at
+# SS (run R8), and the clock ports of either level are given that slew.
+set clock_slew [dict get {fast 23 slow 37} $corner]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set port [get_ports -quiet [get_full_name $source]]
+    if {[llength $port]} {
+      set_input_transition $clock_slew $port
+    }
+  }
+}
 read_spef $spef
 
-write_timing_model -library_name ${design}_$corner -cell_name $design [file join $views ${design}_$corner.lib]
+# The model, with the derates' loss added to each input's setup and hold
+source flow/scripts/model_ocv.tcl
+set lib_file [file join $views ${design}_$corner.lib]
+write_timing_model -library_name ${design}_$corner -cell_name $design $lib_file
+model_ocv::zero_input_delays
+set derated [model_ocv::input_slacks]
+unset_timing_derate
+set plain [model_ocv::input_slacks]
+lassign [model_ocv::raise_checks $lib_file [model_ocv::derate_loss $plain $derated]] inputs hold setup
+utl::info FLW 50 "model $corner: $inputs inputs' setup and hold raised by the derates,\
+  at most [format %.1f $hold] ps hold and [format %.1f $setup] ps setup"
