@@ -25,17 +25,25 @@ if {![info exists ::timing_model_view]} {
 }
 
 # Port budgets
-# Budgets count from the mean clock arrival at the registers. The top's pipe port allows
-# 375 ps outside the die, and the top adds its port buffer in the edge strip (30 ps) and
-# about 10 um of wire to our edge (15 ps), so a pipe_ port has 420 ps outside. The ports
-# to the spine run register to register across the top with a full cycle of wire there.
-# We keep 200 ps for our register, its output inverter and the edge buffer, and leave
-# 633 ps to the top. core_rst_n and upd_valid are the exceptions, because they enter the
-# next-state logic of the ready and valid registers directly. They get 350 ps here and
-# 483 ps at the top.
+# Budgets count from the mean clock arrival at the registers. The ports to the spine run
+# register to register across the top with a full cycle of wire there. We keep 200 ps
+# for our register, its output inverter and the edge buffer, and leave 633 ps to the top.
+# core_rst_n and upd_valid are the exceptions, because they enter the next-state logic of
+# the ready and valid registers directly. They get 350 ps here and 483 ps at the top.
+#
+# The top's pipe ports allow 375 ps outside the die. A pipe_ output has 420 ps outside:
+# the top's port buffer in the edge strip (30 ps) and about 10 um of wire to our edge
+# (15 ps). A pipe_ input has 450 ps, because the top takes more on the way in. In run R9
+# at SS, the top's port buffer and wire took 20.6 ps, and the top's registers, whose mean
+# arrival times the port, were clocked 28.8 ps after ours, so the input reached our pin
+# 424.4 ps after our mean arrival. The rest covers the top's tree, whose arrivals moved
+# by tens of ps between runs R8 and R9. With 420 ps, the hold repair put a buffer (29 ps)
+# at pipe_req_valid, on the path into ctl_idle_reg, and the top missed setup at that pin
+# by 0.4 ps in R9.
+#
 # A pipe_ input may also change up to 40 ps before our mean clock arrival. The top
 # launches its pipe ports at its own registers' mean arrival, and its tree clocks the
-# partitions later than its own registers: flat timing of run R8 at FF found the top's
+# partitions later than its own registers at FF: flat timing of run R8 found the top's
 # registers at 257.5 ps on average and u_pipe3's at 296.0 to 312.3 ps. With a minimum of 0
 # the window at pipe_req_valid was too narrow for the top to mend: the path into
 # lookup_valid_reg needed hold delay (-2.9 ps flat) while the path into ctl_idle_reg had
@@ -47,7 +55,7 @@ set outside [at_mean_arrival core_clk]
 # Pipe port
 set pipe_inputs [get_ports {pipe_req_valid pipe_req_addr[*] pipe_req_tag[*]}]
 set pipe_outputs [get_ports {pipe_req_ready pipe_rsp_valid pipe_rsp_hop[*] pipe_rsp_tag[*] pipe_rsp_miss}]
-set_input_delay {*}$outside -max 420 $pipe_inputs
+set_input_delay {*}$outside -max 450 $pipe_inputs
 set_input_delay {*}$outside -min -40 $pipe_inputs
 set_output_delay {*}$outside -max 420 $pipe_outputs
 set_output_delay {*}$outside -min 0 $pipe_outputs

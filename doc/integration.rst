@@ -326,6 +326,19 @@ Some points to note when using them:
   driving cell on the clock ports, because the timing model would otherwise
   count that cell's delay into every arc while the chip drives the pin from
   its own tree. The models list ``VDD`` and ``VSS`` as inputs without arcs.
+* ``write_timing_model`` leaves the derates out, while a chip's timing
+  derates a model's arcs as those of one cell and not the block's own clock
+  and data paths behind each input. Each input's setup and hold values are
+  therefore raised by what the block's derates take from its worst path
+  (``flow/scripts/model_ocv.tcl``), and the top's own abstract of the
+  partition is corrected the same way. On the databases of runs P8 and R8
+  this raised the partition's inputs by up to 7.9 ps of hold and 11.3 ps of
+  setup at FF (14.3 and 20.6 ps at SS), and the top's by up to 18.7 and
+  23.5 ps (29.7 and 45.0 ps at SS). Each arc is a single value, taken at one
+  slew on the clock ports: 23 ps at FF and 37 ps at SS, what the top's tree
+  gives a partition's clock pin (run R8). A chip tree with another slew
+  moves hold by about 0.2 ps and setup by about -0.2 ps for each ps of slew
+  more (4.4 ps for 20 ps on the partition).
 * Time the models with propagated clocks. In a session that loaded both
   corners with ideal clocks, OpenSTA took the slow model's clock latency out
   of the fast model's clock-to-output (179.2 ps less 159.5 ps for the

@@ -498,7 +498,13 @@ Timing targets
      - ``func``, ``shift`` (100 MHz on both clocks), ``bist``
 
 The partition's port budgets are derived from the top and count from the
-mean clock arrival at the registers.
+mean clock arrival at the registers. The table gives the latest arrival
+outside; the earliest is 0, except on the ``pipe_`` inputs, which may change
+40 ps before the partition's mean arrival. The top launches its pipe ports at
+its own registers' mean arrival, and its tree clocks the partitions later
+than its own registers (about 40 ps at FF in run R8), so the hold delay that
+this needs is placed on the short paths inside the partition, where the long
+paths from the same pin do not pass.
 
 .. list-table::
    :header-rows: 1
