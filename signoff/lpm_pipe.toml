@@ -18,11 +18,12 @@ sdc = ["constraints/lpm_pipe_shift.sdc"]
 name = "bist"
 sdc = ["constraints/lpm_pipe_bist.sdc"]
 
-# Port budgets, as derived in the flow's constraints
+# Port budgets, as derived in the flow's constraints. The SDC gives the pipe_ inputs an
+# earliest arrival of -40 ps, which is stricter than the entry's 0.
 [[timing.port]]
 name = "pipe_*"
 modes = ["func", "bist"]
-input_ns = [0.0, 0.42]
+input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.42]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
