@@ -37,6 +37,11 @@ export MAX_ROUTING_LAYER := M6
 # lie 10.8 um apart, across their channel.
 export CLOCK_PORT := core_clk
 export CLOCK_GATE_SINKS := 13
+# A gate's registers are placed by their data, and in run P10 the twelve of one tag gate
+# spread over 43.5 um (half the perimeter of their box): its wire slowed the edge to
+# 72.0 ps at TT against the limit of 60 ps. Gates over 32 um are split in two. P8's
+# widest gate spanned 30.7 um and passed.
+export CLOCK_GATE_SPAN_UM := 32
 export CLOCK_MACRO_GROUP_UM := 12
 export CLOCK_MACRO_LEVELS := 2
 export MIN_CLOCK_ROUTING_LAYER := M4

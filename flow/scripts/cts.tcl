@@ -16,11 +16,34 @@ estimate_parasitics -placement
 # more registers than one can drive is split into copies. The tree builder then balances
 # each gate as one sink against the free registers. A gate with a tree of its own below
 # it would be balanced only by whole levels.
+# A gate whose registers lie further apart than CLOCK_GATE_SPAN_UM (half the perimeter of
+# their box), where a level sets it, is split in two by location, since its wire then
+# gives its far registers too slow an edge.
+proc sink_span_um {sinks} {
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+}
+set span_splits 0
 foreach gate [clock_gates] {
-  if {[llength [sinks_of_net [gated_net $gate]]] > $::env(CLOCK_GATE_SINKS)} {
+  set sinks [sinks_of_net [gated_net $gate]]
+  if {[llength $sinks] > $::env(CLOCK_GATE_SINKS)} {
     split_gate $gate $::env(CLOCK_GATE_SINKS)
+  } elseif {[info exists ::env(CLOCK_GATE_SPAN_UM)] && [llength $sinks] > 1
+      && [sink_span_um $sinks] > $::env(CLOCK_GATE_SPAN_UM)} {
+    split_gate $gate [expr {([llength $sinks] + 1) / 2}]
+    incr span_splits
   }
 }
+utl::info FLW 51 "$span_splits clock gates split in two by the span of their registers"
+
 foreach gate [clock_gates] {
   resize_instance $gate $::env(CLOCK_GATE_CELL)
 }
