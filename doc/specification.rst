@@ -513,7 +513,14 @@ paths from the same pin do not pass.
    * - Partition ports
      - Outside (ps)
      - Derivation
-   * - ``pipe_`` inputs and outputs
+   * - ``pipe_`` inputs
+     - 450
+     - measured on the top (run R9, SS): 375 ps outside the top, 20.6 ps
+       of port buffer and wire, and the top's registers, whose mean arrival
+       times the port, clocked 28.8 ps after the partition's, in all
+       424.4 ps; the rest covers the top's tree, whose arrivals move by
+       tens of ps between runs
+   * - ``pipe_`` outputs
      - 420
      - 375 ps outside the top, 30 ps for the top's port buffer in the edge
        strip and about 15 ps for 10 um of wire to the partition's edge

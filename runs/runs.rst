@@ -493,3 +493,123 @@ cells without macros. Each run has a record beside this table.
      - 0
      - SIGNOFF PASS
      - :doc:`s12_top_signoff`
+   * - P9
+     - lpm_pipe
+     - route
+     - +2.1
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - 7,221, 1,012.2
+     - :doc:`r10_closure_run`
+   * - T10
+     - celaeno_lpm
+     - place
+     - +14.9
+     - 0
+     - +2.1 (FF)
+     - 
+     - 
+     - 27,271, 4,862.7
+     - :doc:`r10_closure_run`
+   * - C8
+     - celaeno_lpm
+     - cts
+     - -23.6
+     - -83.5
+     - +4.9 (FF)
+     - 
+     - 
+     - 30,087, 5,243.8
+     - :doc:`r10_closure_run`
+   * - R9
+     - celaeno_lpm
+     - route (stopped in ECO)
+     - -0.4
+     - -0.4
+     - -14.6 (FF)
+     - 0
+     - 0
+     - 31,365, 5,344.8
+     - :doc:`r10_closure_run`
+   * - P10
+     - lpm_pipe
+     - route
+     - +6.1
+     - 0
+     - +3.3 (FF)
+     - 0
+     - 0
+     - 7,224, 1,011.9
+     - :doc:`r10_closure_run`
+   * - T11
+     - celaeno_lpm
+     - place
+     - +13.2
+     - 0
+     - +1.8 (FF)
+     - 
+     - 
+     - 27,280, 4,862.5
+     - :doc:`r10_closure_run`
+   * - C9
+     - celaeno_lpm
+     - cts
+     - +0.5
+     - 0
+     - +5.0 (FF)
+     - 
+     - 
+     - 30,189, 5,248.7
+     - :doc:`r10_closure_run`
+   * - R10
+     - celaeno_lpm
+     - route
+     - +4.9
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 32,946, 5,454.3
+     - :doc:`r10_closure_run`
+   * - S13
+     - lpm_pipe
+     - sign-off
+     - +6.1
+     - 0
+     - +3.3 (FF)
+     - 0
+     - 0
+     - SIGNOFF FAIL (clock slew 72.0 ps)
+     - :doc:`r10_closure_run`
+   * - S14
+     - celaeno_lpm
+     - sign-off
+     - +4.9
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - SIGNOFF FAIL (levels only)
+     - :doc:`r10_closure_run`
+   * - P11
+     - lpm_pipe
+     - route
+     - +5.7
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 7,195, 1,010.4
+     - :doc:`r10_closure_run`
+   * - L4
+     - lpm_pipe
+     - release
+     - +5.6
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS
+     - :doc:`r10_closure_run`

@@ -11,19 +11,27 @@ match is returned to the pipe's reorder buffer. Tables are loaded through a
 
 ![Top level, routed (run R8)](runs/celaeno_lpm_route.png)
 
-Both levels say SIGNOFF PASS on one build from an empty build folder: the
-partition `lpm_pipe` in its whole run S11 and its release run L2, the top
-`celaeno_lpm` in its whole run S12 and its release run L3 (flow runs P7,
-P8, T9, C7 and R8). The design is still **not closed**: the project's own
-flat timing across both levels misses hold by 5.0 ps at FF on 46 endpoints
-into `u_pipe3`, 45 of them from `u_control`'s fan-out registers into the
-partition's L1 update registers. Two measured causes stand behind it: the
-partition's timing models leave out its own derates and the clock pin's
-slew (up to 7.9 ps and 4.4 ps of hold), and the top's tree runs about 40 ps
-faster at FF on its routes than on the estimate that balanced it, so the
-southern partitions are clocked late. Release 1.0 is therefore not
-declared. Every open item stands in `signoff/pending` with its figure and
-cause.
+The figures below are those of sign-off runs S11 and S12 (flow runs P8 and
+R8), where both levels said SIGNOFF PASS but the project's own flat timing
+across both levels missed hold by 5.0 ps at FF on 46 endpoints into
+`u_pipe3`. The design is still **not closed**.
+
+Since then (record `runs/r10_closure_run.rst`): the partition's timing
+models carry the partition's derates and the clock pin's slew, and the
+partition's `pipe_` input budgets were derived again from the top's
+measured port path (450 ps outside, and an earliest arrival of -40 ps). On
+the resulting build (runs P10 and R10, commit 03f5c46) the top's sign-off
+S14 passed every item but `levels`, and flat timing between the levels read
++5.1 ps of setup and +13.4 ps of hold at FF in `func`; the partition's
+sign-off S13 failed on clock slew at one clock gate (72.0 ps at TT against
+60 ps), which commit 5eaddb7 fixes by splitting clock gates whose registers
+span more than 32 um. One `make signoff RECORD=--record` from a clean
+checkout of commit 5eaddb7 had not ended when this was written; the
+partition's sign-off on that build (run P11) said SIGNOFF PASS (setup
++5.6 ps, hold +8.3 ps, run into a scratch folder), and so did its release
+run L4. Release 1.0
+is not declared. Every open item stands in `signoff/pending` with its
+figure and cause.
 
 ## Targets and results
 
@@ -74,14 +82,12 @@ SIGNOFF PASS: `signoff run signoff/lpm_pipe.toml --release` (run L2) and
 `signoff run signoff/celaeno_lpm.toml --release` (run L3). What keeps the
 release back:
 
-- the project's flat timing across both levels misses hold by 5.0 ps at FF
-  on 46 endpoints into `u_pipe3` (`signoff/pending`, row `flat_timing`);
-  the fix is partition models written with the partition's derates and
-  the clock pin's slew, and a top tree balanced on routed figures, which
-  reruns the top from its abstract;
-- no single `make signoff` from a clean checkout of one commit was run;
-  the figures above come from one build from an empty folder made as
-  separate targets while the flow changed;
+- the project's flat timing across both levels missed hold by 5.0 ps at FF
+  on 46 endpoints into `u_pipe3` in S12 (`signoff/pending`, row
+  `flat_timing`); it passed in `func` on runs P10 and R10 after the fixes
+  above, but has not yet run whole on a build whose two sign-offs pass;
+- the one `make signoff` from a clean checkout of one commit (5eaddb7) had
+  not ended;
 - at the top, control mutant 92 (`rtl/lpm_bist.sv:74`, an engine that
   reports done while idle) survives; the partition's bench catches it.
 
@@ -121,7 +127,7 @@ Other targets:
 |---|---|
 | `make lpm_pipe-route`, `make celaeno_lpm-route` | a level's flow through routing, fill and GDS (also `-synth`, `-floorplan`, `-pdn`, `-place`, `-cts`); the top first builds the partition and its abstract |
 | `make signoff` | both levels' flows, both whole sign-off runs and the project's own checks (several hours); `RECORD=--record` writes the figures to `runs/signoff.csv` |
-| `make views` | the hand-off views of both levels (GDS, LEF, SS and FF Liberty and SPEF, netlists with and without supplies, each mode's SDC), each read back by a tool that uses it |
+| `make views` | the hand-off views of both levels (GDS, LEF, SS and FF Liberty with the derates' loss on each input, SPEF, netlists with and without supplies, each mode's SDC), each read back by a tool that uses it |
 | `make vectors` | the virus workload's port values, one line per `core_clk` edge of the power window, in `build/vectors/virus_ports.txt` (format in `doc/integration.rst`) |
 | `make checks` | the project's own checks on the sign-off runs (`scripts/checks.sh`) |
 | `make script-tests` | each own check on a bad input, which it must reject |
