@@ -12,10 +12,23 @@
 # the extracted routes of run R7 still read hold -30.1 ps at FF on 435 inputs of the two
 # southern partitions, which the two passes closed on the ECO's parasitics.
 set ::eco_hold_buffer BUFx2_ASAP7_75t_L
-# The top's ECO keeps 12 ps of hold in place of the stage's 8, because the detailed route
-# after the ECO moved these inputs' hold by up to 11 ps at FF (runs R4 to R6), and the
-# route after this ECO starts again from new guides.
-set ::env(ECO_HOLD_MARGIN_PS) 12
+# The top's ECO keeps 18 ps of hold in place of the stage's 8, because the route after
+# the ECO starts again from new guides and moves the inputs' hold: by up to 11 ps at FF
+# in runs R4 to R6, and by 14.3 ps at p3_req_addr[9] in run R11, which the ECO had left
+# at its margin of 12 ps and the final database read at -2.3 ps.
+set ::env(ECO_HOLD_MARGIN_PS) 18
+
+# For the same reason the slew repair keeps 25% in place of the stage's 10%: in run R11
+# the new route put 31 pins of one 120-load net (net7368, a BUFx24) at up to 352 ps,
+# against 320 ps, after the ECO had found it within 10% of the limit.
+rename repair_design repair_design_stage
+proc repair_design {args} {
+  set index [lsearch $args -slew_margin]
+  if {$index >= 0} {
+    lset args [expr {$index + 1}] 25
+  }
+  repair_design_stage {*}$args
+}
 
 proc eco_hold_violators {} {
   set pins {}
