@@ -162,3 +162,41 @@ L4 on the same database:
 The clone has no locked limits beside it, so ``lock`` is not applicable
 there; ``signoff run --only lock`` in this repository passed at both levels
 on the same limits files.
+
+The top of that run: T12 placed 27,266 cells at +16.0 ps, C10 read +8.0 ps
+after the tree, and R11 -27.7 ps after global routing (790 endpoints
+repaired) and +9.8 ps of setup, -17.3 ps of hold at FF on the extracted
+routes. The ECO found no setup miss, added 1,815 hold buffers for 1,737
+endpoints under its 12 ps margin, and routed the whole top again with 0
+violations. On the new routes 59 endpoints were under 5 ps of hold at FF
+(``u_pipe3/upd_data[56]`` at -4.5 ps, ``u_pipe3/pipe_req_addr[9]`` at
+-4.2 ps), and the final stage's 60 Vt swaps left:
+
+.. code-block:: text
+
+    placed cells 33113, cell area 5473.8 um2
+    slow corner setup WNS 5.4 ps, TNS 0.0 ps
+    fast corner hold WNS -2.3 ps, TNS -4.1 ps     (p3_req_addr[9], [3], [6] into u_pipe3)
+    slew limit missed at 31 pins                   (net7368, 120 loads, a BUFx24: up to 352 ps against 320 ps)
+
+Both misses come from the ECO's route of the whole top, which moves what
+the ECO repaired on the routes before it: hold at ``p3_req_addr[9]`` by
+14.3 ps, and one long net's slew by more than the repair's 10%. The top's
+ECO now keeps 18 ps of hold and 25% of slew (commit 0163afe).
+
+The two sign-offs of that run (commit 5eaddb7, ``make signoff
+RECORD=--record`` in the clone):
+
+.. code-block:: text
+
+    S15  SIGNOFF PASS lpm_pipe: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+         setup_slack_ns=0.005633 hold_slack_ns=0.008294 power_mw=24.732
+    S16  FAIL  electrical   10 of 19 items passed
+           fail slew/func/FF: 31 pins over; worst _33306_/B 0.3521 ns (at most 0.32)
+         FAIL  slack        51 of 54 items passed
+           fail hold/func/FF: -0.001383 ns (at least 0), p3_req_addr[9] to u_pipe3/pipe_req_addr[9]; 2 of 19002 endpoints miss
+         SIGNOFF FAIL celaeno_lpm (not signed off): 26 passed; failed: slack, electrical
+         setup_slack_ns=0.005378 hold_slack_ns=-0.001383 power_mw=187.31
+
+So the one ``make signoff`` from a clean checkout of one commit did not
+give SIGNOFF PASS at the top, and ``make`` stopped before the own checks.

@@ -613,3 +613,53 @@ cells without macros. Each run has a record beside this table.
      - 0
      - SIGNOFF PASS
      - :doc:`r10_closure_run`
+   * - T12
+     - celaeno_lpm
+     - place
+     - +16.0
+     - 0
+     - +1.6 (FF)
+     - 
+     - 
+     - 27,266, 4,862.0
+     - :doc:`r10_closure_run`
+   * - C10
+     - celaeno_lpm
+     - cts
+     - +8.0
+     - 0
+     - +5.0 (FF)
+     - 
+     - 
+     - 30,073, 5,246.0
+     - :doc:`r10_closure_run`
+   * - R11
+     - celaeno_lpm
+     - route
+     - +5.4
+     - 0
+     - -2.3 (FF)
+     - 0
+     - 0
+     - 33,113, 5,473.8
+     - :doc:`r10_closure_run`
+   * - S15
+     - lpm_pipe
+     - sign-off
+     - +5.6
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS
+     - :doc:`r10_closure_run`
+   * - S16
+     - celaeno_lpm
+     - sign-off
+     - +5.4
+     - 0
+     - -1.4 (FF)
+     - 0
+     - 0
+     - SIGNOFF FAIL (hold, slew)
+     - :doc:`r10_closure_run`

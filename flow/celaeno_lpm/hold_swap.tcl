@@ -1,4 +1,4 @@
-# Hold mending by Vt swap on the routed ECO database: the list of swaps
+# Hold and slew mending by Vt swap on the routed ECO database: the list of swaps
 # Run by flow/celaeno_lpm/final.tcl in a session of its own, because extraction drops the
 # router's patches from the database in memory. It extracts the ECO's routes, finds each
 # endpoint whose hold at FF is short of HOLD_SWAP_MARGIN_PS, and swaps cells on its data
@@ -110,6 +110,68 @@ for {set round 1} {$round <= 6} {incr round} {
     break
   }
 }
+
+# Slew mending by Vt swap
+# The ECO's route of the whole top can also put a long net of many loads over the slew
+# limit (run R12: 6 pins of one 120-load net at up to 321 ps against 320 ps). Its driver
+# then gets the next faster flavor of the same size (RVT to LVT, LVT to SLVT), which needs
+# no routing either, where hold at FF through it keeps HOLD_SWAP_MARGIN_PS.
+proc faster_master {name} {
+  if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> base vt]} {
+    set next [expr {$vt eq "R" ? "L" : "SL"}]
+    if {[llength [get_lib_cells -quiet */${base}${next}]]} {
+      return ${base}${next}
+    }
+  }
+  return ""
+}
+
+# The pins over their slew limit at either corner, from the checker's own report
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    } elseif {[string match *VIOLATED* $line]} {
+      utl::error FLW 52 "unparsed slew report line: $line"
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+set slew_swaps 0
+set drivers {}
+foreach name [slew_violators] {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    lappend drivers [get_full_name [get_cells -of_objects $driver]]
+  }
+}
+foreach inst_name [lsort -unique $drivers] {
+  set cell [get_cells $inst_name]
+  set old [get_property $cell ref_name]
+  set new [faster_master $old]
+  if {$new eq ""} {
+    continue
+  }
+  replace_cell $cell [lindex [get_lib_cells */$new] 0]
+  set hold [worst_slack min fast -through [get_pins -of_objects $cell -filter "direction == output"]]
+  if {$hold < $hold_margin} {
+    replace_cell $cell [lindex [get_lib_cells */$old] 0]
+    utl::warn FLW 53 "slew swap $inst_name $old -> $new undone: hold through it [format %.1f $hold] ps"
+    continue
+  }
+  utl::info FLW 54 "slew swap $inst_name $old -> $new: hold through it [format %.1f $hold] ps"
+  lappend swaps [list $inst_name $old $new]
+  incr slew_swaps
+}
+utl::info FLW 55 "$slew_swaps slew swaps; [llength [slew_violators]] pins still over their slew limit"
 
 set hold [worst_slack min fast]
 set setup [worst_slack max slow]
