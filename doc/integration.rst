@@ -431,38 +431,39 @@ Figures
      - 86.886 x 143.64 um (12,480 um2)
      - S11
    * - power at the virus workload, typical corner
-     - 187.0 mW, with each partition at 24.61 mW and each bank at 8 mW
-     - S12, S11
+     - 187.6 mW, with each partition at 24.73 mW and each bank at 8 mW
+     - S17, S15
    * - static IR drop, top, at virus power
-     - 1.020% on VDD, 1.025% on VSS (7.17 mV worst), limit 2.0%
-     - S12
+     - 1.069% on VDD, 1.027% on VSS (7.48 mV worst), limit 2.0%
+     - S17
    * - static IR drop, partition, at virus power
-     - 0.221% on VDD, 0.185% on VSS, limit 0.4%
-     - S11
+     - 0.191% on VDD, 0.183% on VSS, limit 0.4%
+     - S15
    * - IR drop of both levels added
-     - 1.078% at worst (``u_pipe2``, VDD), 1.347% at 1.25 times, limit 2.4%
-     - S12
+     - 1.078% at worst (``u_pipe2``, VSS), 1.347% at 1.25 times, limit 2.4%
+     - S17
    * - ``core_clk`` arrival at the top's registers (port budget reference)
-     - 390.7 to 436.9 ps SS (mean 412.8), 239.8 to 280.5 ps FF (mean 257.5)
-     - R8
+     - 402.0 to 442.6 ps SS, 248.5 to 280.7 ps FF (flat timing, with the
+       derates)
+     - S17
    * - ``core_clk`` flat insertion, every register and macro of both levels
-     - 371.1 to 460.2 ps SS (mean 417.2), 231.7 to 312.3 ps FF (mean 266.2),
+     - 363.8 to 461.4 ps SS (mean 423.0), 232.1 to 310.6 ps FF (mean 269.9),
        limit 595 ps
-     - S12
+     - S17
    * - ``core_clk`` flat skew
-     - 89.1 ps SS, 80.6 ps FF, limit 100 ps; the registers of ``u_pipe1``
-       and ``u_pipe3`` are clocked about 40 ps after the top's at FF
-     - S12
+     - 97.6 ps SS, 78.5 ps FF, limit 100 ps; the registers of ``u_pipe1``
+       are clocked up to 30 ps after the top's at FF
+     - S17
    * - ``ring_clk`` arrival at its registers
      - 169.0 to 197.9 ps SS (mean 189.4), 94.0 to 106.5 ps FF (mean 102.8)
      - R8
    * - worst setup and hold slack, top
-     - +15.1 ps SS; +1.9 ps FF; flat between the levels +0.9 ps SS and
-       -5.0 ps FF (46 endpoints into ``u_pipe3``, open)
-     - S12
+     - +7.1 ps SS; +6.3 ps FF; flat between the levels -23.8 ps SS (one
+       scan port path into ``u_pipe0``, open) and +6.6 ps FF
+     - S17
    * - worst setup and hold slack, partition
-     - +4.5 ps SS, +8.6 ps FF
-     - S11
+     - +5.6 ps SS, +8.3 ps FF
+     - S15
    * - scan flops on chains
      - 12,899
      - S12

@@ -200,3 +200,89 @@ RECORD=--record`` in the clone):
 
 So the one ``make signoff`` from a clean checkout of one commit did not
 give SIGNOFF PASS at the top, and ``make`` stopped before the own checks.
+
+R12: the ECO and final stages again on the same build (commits 0163afe, 22eb4b8)
+--------------------------------------------------------------------------------
+
+The clone's build was copied and moved to commit 0163afe, and
+``make celaeno_lpm-route`` redid only the ECO and final stages, since no
+other stage's inputs changed. With 18 ps of hold and 25% of slew the ECO
+changed 4,461 cells (1,816 in R11) and routed the whole top again with 0
+violations in 27 minutes. The final database read hold +6.3 ps at FF and
+setup +7.1 ps at SS, but 6 pins of the same net were still over the slew
+limit, at up to 321.0 ps against 320 ps: the new route moved that net by
+more than 25% too.
+
+The final stage's swap step (``flow/celaeno_lpm/hold_swap.tcl``) now also
+gives the driver of each net over its slew limit the next faster flavor of
+the same size, which needs no routing, where hold through it keeps 5 ps
+(commit 22eb4b8). Only the final stage ran again:
+
+.. code-block:: text
+
+    [INFO FLW-0054] slew swap wire13142 BUFx16f_ASAP7_75t_R -> BUFx16f_ASAP7_75t_L: hold through it 109.1 ps
+    [INFO FLW-0055] 1 slew swaps; 0 pins still over their slew limit
+    [INFO FLW-0042] 3 hold swaps; hold at FF 6.3 ps, setup at SS 7.1 ps
+      placed cells 35758, cell area 5667.4 um2
+      slow corner setup WNS 7.1 ps, TNS 0.0 ps
+      fast corner hold WNS 6.3 ps, TNS 0.0 ps
+      detailed route: 0 violations
+      slew limit missed at 0 pins, load limit at 0 pins
+
+This database was built from a clean checkout of 5eaddb7 up to the end of
+the route stage, and by 22eb4b8 from there; it is not one ``make signoff``
+from a clean checkout of one commit.
+
+S17: the top's sign-off on R12, and the own checks
+--------------------------------------------------
+
+``signoff run signoff/celaeno_lpm.toml -j 8 --record`` on R12's database,
+with the partition of S15 (35 minutes, beside the top's release run L5 on
+5 cores):
+
+.. code-block:: text
+
+    PASS  electrical   19 of 19 items passed, 909 s
+    PASS  slack        54 of 54 items passed, 910 s
+    PASS  clocks       24 of 24 items passed, 1412 s
+    PASS  ir           2 of 2 items passed, 1523 s
+    PASS  routing      6 of 6 items passed, 1877 s
+    PASS  drc          3 of 3 items passed, 2076 s
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: ... cell_area_um2=5667.4 wire_length_um=4.3013e+05 power_mw=187.65
+             setup_slack_ns=0.007143 hold_slack_ns=0.006302 timed_endpoints=57597
+    SIGNOFF PASS celaeno_lpm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+    slack setup/func/SS   0.007143 ns, u_spine.g_pipe[3].u_fifo.read_select[6]_reg/QN to u_spine.g_bank[3].u_bank.port_addr[1]_reg/D
+    slack hold/func/FF    0.006302 ns, u_control.g_fanout[1].u_fanout.upd_index[3]_reg/QN to u_pipe1/upd_index[3]
+    ir drop/VDD           1.0687 % (at most 2), 7.48 mV at clkbuf_5_9_0_core_clk_regs
+    ir drop/VSS           1.0273 % (at most 2), 7.19 mV at clkbranch_u_pipe3_0
+    clocks slew/func/TT   41.531 ps (at most 60), 0 of 7933 pins over
+    mutants control       95 % (at least 70), 19 of 20 caught (mutant 92 survives, as in S12)
+
+``runs/signoff.csv`` holds S15's and S17's figures. The project's own
+checks (``scripts/checks.sh`` on S15 and S17):
+
+.. code-block:: text
+
+    PASS macro_power
+    PASS ir_drop_sum        u_pipe2 VSS: top 6.260 mV + partition 1.284 mV = 1.078% of 0.7 V (at most 2.4%)
+    PASS virus_activity
+    PASS layout_pipe        utilization 53.28%, SLVT 1.54%, widest channel 10.003 um
+    PASS layout_top         SLVT 4.23%, widest channel 10.824 um
+    FAIL flat_timing
+    PASS flat_clock         skew 97.6 ps SS, 78.5 ps FF (limit 100); insertion 461.4 ps SS, 310.6 ps FF
+    PASS bist_active_paths  setup +396.1 ps, hold +22.9 ps at FF
+
+    setup_func_SS_between_levels_wns_ps -23.8 (1 of 3247 endpoints failing) scan_in[2] -> u_pipe0/dreq_suffix[4]_reg/SI
+    hold_func_FF_between_levels_wns_ps 6.6 (0 of 3003 endpoints failing) u_control.g_fanout[1].u_fanout.upd_index[3]_reg/QN -> u_pipe1/u_l1_table.upd_index_q[3]_reg/D
+
+Hold now passes flat in every mode. The one setup miss is a scan port
+path, timed in ``func`` and ``bist`` with the ports' budget (the scan data
+pins are timed whatever ``scan_en`` holds): the top's wire from
+``place10208`` to ``u_pipe0``'s pin takes 77.7 ps and the first cell inside
+121.3 ps, behind partition hold buffers that the -40 ps rule does not
+cover (``scan_in`` is a spine input). The top's sign-off passes the same
+path on its models; why the two differ by more than 23.8 ps was not traced
+in this session. It stays in ``signoff/pending``. ``scan_shift`` and
+``gatesim_bist`` had not ended when this was written.

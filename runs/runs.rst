@@ -663,3 +663,23 @@ cells without macros. Each run has a record beside this table.
      - 0
      - SIGNOFF FAIL (hold, slew)
      - :doc:`r10_closure_run`
+   * - R12
+     - celaeno_lpm
+     - eco and final (again)
+     - +7.1
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 35,758, 5,667.4
+     - :doc:`r10_closure_run`
+   * - S17
+     - celaeno_lpm
+     - sign-off
+     - +7.1
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS
+     - :doc:`r10_closure_run`

@@ -11,62 +11,57 @@ match is returned to the pipe's reorder buffer. Tables are loaded through a
 
 ![Top level, routed (run R8)](runs/celaeno_lpm_route.png)
 
-The figures below are those of sign-off runs S11 and S12 (flow runs P8 and
-R8), where both levels said SIGNOFF PASS but the project's own flat timing
-across both levels missed hold by 5.0 ps at FF on 46 endpoints into
-`u_pipe3`. The design is still **not closed**.
+Both levels say SIGNOFF PASS on one build started from an empty build
+folder: the partition `lpm_pipe` in its sign-off S15 and release run L4,
+the top `celaeno_lpm` in its sign-off S17 (flow runs P11, T12, C10, R11 and
+R12; record `runs/r10_closure_run.rst`). That build ran as
+`make signoff RECORD=--record` from a clean checkout of commit 5eaddb7 to
+the end of the top's route stage; the top's sign-off on it (S16) failed on
+hold (-1.4 ps) and slew after the ECO's route, and the top's ECO and final
+stages were then run again on the same build from commits 0163afe and
+22eb4b8 (run R12). The flow inputs of every stage of that build are those
+of 22eb4b8, but no single `make signoff` from a clean checkout of one commit
+has passed.
 
-Since then (record `runs/r10_closure_run.rst`): the partition's timing
-models carry the partition's derates and the clock pin's slew, and the
-partition's `pipe_` input budgets were derived again from the top's
-measured port path (450 ps outside, and an earliest arrival of -40 ps). On
-the resulting build (runs P10 and R10, commit 03f5c46) the top's sign-off
-S14 passed every item but `levels`, and flat timing between the levels read
-+5.1 ps of setup and +13.4 ps of hold at FF in `func`; the partition's
-sign-off S13 failed on clock slew at one clock gate (72.0 ps at TT against
-60 ps), which commit 5eaddb7 fixes by splitting clock gates whose registers
-span more than 32 um. One `make signoff RECORD=--record` from a clean
-checkout of commit 5eaddb7 had not ended when this was written; the
-partition's sign-off on that build (run P11) said SIGNOFF PASS (setup
-+5.6 ps, hold +8.3 ps, run into a scratch folder), and so did its release
-run L4. Release 1.0
-is not declared. Every open item stands in `signoff/pending` with its
-figure and cause.
+The design is still **not closed**. The project's own checks on S15 and
+S17 all pass but flat timing: hold now passes flat in every mode (+6.6 ps
+at FF between the levels, against -5.0 ps in S12), but setup misses by
+23.8 ps at SS in `func` and `bist` at one endpoint, `scan_in[2]` into
+`u_pipe0/dreq_suffix[4]_reg/SI`, a scan port path that the top's sign-off
+passes on its partition models. Release 1.0 is not declared. Every open
+item stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
 Each figure names the run that made it. Flow and sign-off runs are recorded
-in runs/ (runs.rst has the table). All figures come from one build from an
-empty build folder, made as separate make targets while the flow changed
-(commits a8d8c14 to e58ced2): the partition's flow inputs are those of
-commit acc4ebe (runs P7, P8, sign-off S11), the top's those of commit
-e58ced2 (runs T9, C7, R8, sign-off S12 and release L3 on commit d4e82be,
-whose flow inputs are the same), and the partition's release run L2 ran on
-e58ced2. No single `make signoff` from a clean checkout of one commit was
-run. The own checks ("checks") ran on S11 and S12 (`make checks`, record
-S12). "bench", "mutants" and "coverage" are those checks of S12 and S11.
+in runs/ (runs.rst has the table). The figures come from the build
+described above: the partition's flow run P11 and sign-off S15 on commit
+5eaddb7, the top's flow runs T12 to R11 on 5eaddb7 and R12 (ECO and final)
+on 22eb4b8, its sign-off S17 on that database, and the project's own checks
+("checks", `scripts/checks.sh`) on S15 and S17. "bench", "mutants" and
+"coverage" are those checks of S17 and S15.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Lookup rate, slowest pipe, half deep, one update per 1,000 cycles | at least 0.992 | 0.999 | bench `throughput` |
 | Deep latency without contention | at most 14 cycles | 13 | bench `latency` |
-| Setup, slow corner, 5% OCV, 25 ps uncertainty | no negative slack | partition +4.5 ps; top +15.1 ps; flat between the levels +0.9 ps, inside each level met | S11, S12, checks |
-| Hold, fast corner | no negative slack | partition +8.6 ps; top +1.9 ps; flat between the levels **-5.0 ps** (46 endpoints into `u_pipe3`), inside each level met | S11, S12, checks |
-| Clock insertion, flat | at most 595 ps | 460.2 ps SS, 312.3 ps FF | checks (`flat_clock`) |
-| Clock skew, flat | at most 100 ps | 89.1 ps SS, 80.6 ps FF | checks (`flat_clock`) |
-| Partition utilization | 53% | 53.2% routed, without fill | P8 |
-| SLVT share | at most 28% of cells | 1.6% partition, 4.6% top | P8, R8 |
+| Setup, slow corner, 5% OCV, 25 ps uncertainty | no negative slack | partition +5.6 ps; top +7.1 ps; flat between the levels **-23.8 ps** (`scan_in[2]` into `u_pipe0`, `func` and `bist`), inside each level met | S15, S17, checks |
+| Hold, fast corner | no negative slack | partition +8.3 ps; top +6.3 ps; flat +6.6 ps between the levels, every mode | S15, S17, checks |
+| Clock insertion, flat | at most 595 ps | 461.4 ps SS, 310.6 ps FF | checks (`flat_clock`) |
+| Clock skew, flat | at most 100 ps | 97.6 ps SS, 78.5 ps FF | checks (`flat_clock`) |
+| Partition utilization | 53% | 53.3% routed, without fill | P11 |
+| SLVT share | at most 28% of cells | 1.5% partition, 4.2% top | checks (`layout_figures.py`) |
 | Channels | at most 12 um | 10.0 um partition, 10.8 um top | checks (`layout_figures.py`) |
-| Static IR drop, partition at virus power | at most 0.4% | 0.221% (VDD), 0.185% (VSS) | S11 |
-| Static IR drop, top at virus power | at most 2.0% | 1.020% on VDD, 1.025% on VSS | S12 |
-| IR sum of both levels at virus power | at most 2.4% (3% at 1.25x) | 1.078% at worst (`u_pipe2`, VDD), 1.347% at 1.25x | checks (`ir_sum.py`) |
-| Routing | M1 to M6 in a partition, M7 at the top | partition 0 violations; top on M2 to M7, 0 violations | S11, S12 |
-| DRC, LVS | clean | both pass at both levels | S11, S12 |
-| Macro power | 2.5 and 8 mW per fakeram, each partition at its own power | met at both levels; 187.0 mW at the top, 24.61 mW per partition | S11, S12, checks (`macro_power.py`) |
+| Static IR drop, partition at virus power | at most 0.4% | 0.191% (VDD), 0.183% (VSS) | S15 |
+| Static IR drop, top at virus power | at most 2.0% | 1.069% on VDD, 1.027% on VSS | S17 |
+| IR sum of both levels at virus power | at most 2.4% (3% at 1.25x) | 1.078% at worst (`u_pipe2`, VSS), 1.347% at 1.25x | checks (`ir_sum.py`) |
+| Routing | M1 to M6 in a partition, M7 at the top | partition 0 violations; top on M2 to M7, 0 violations | S15, S17 |
+| DRC, LVS | clean | both pass at both levels | S15, S17 |
+| Macro power | 2.5 and 8 mW per fakeram, each partition at its own power | met at both levels; 187.6 mW at the top, 24.73 mW per partition | S15, S17, checks (`macro_power.py`) |
 | Scan | at most 800 flops a chain, one domain | 27 chains shift on the final netlists, longest 723 flops, both reset synchronizers off the chains | checks (`scan_shift.py`) |
 | BIST on the final netlists | all 40 macros | March C- on 32 L1 macros and 8 banks, bench passes | checks (`gatesim_bist.py`) |
-| Cells | about 98,000 placed | 61,572 (4 x 7,091 + 33,208) | P8, R8 |
-| Mutants, coverage | 85% of 30, 70% of 20 control; 90% lines and branches | top 30 of 30, 19 of 20 (mutant 92, `rtl/lpm_bist.sv:74`, survives); partition 30 of 30, 20 of 20; lines 100%, branches 99.68% top and 100% partition | S12, S11 |
+| Cells | about 98,000 placed | 64,538 (4 x 7,195 + 35,758) | P11, R12 |
+| Mutants, coverage | 85% of 30, 70% of 20 control; 90% lines and branches | top 30 of 30, 19 of 20 (mutant 92, `rtl/lpm_bist.sv:74`, survives); partition 30 of 30, 20 of 20; lines 100%, branches 99.68% top and 100% partition | S17, S15 |
 
 Cell counts at first synthesis, with `PIVOTS` = 6 (the largest allowed, and
 the nearest to the planned size): `lpm_pipe` 5,437 cells against 20,000
@@ -77,26 +72,30 @@ added to reach a size.
 
 ## Release
 
-Release 1.0 is **not declared**. The release runs of both levels say
-SIGNOFF PASS: `signoff run signoff/lpm_pipe.toml --release` (run L2) and
-`signoff run signoff/celaeno_lpm.toml --release` (run L3). What keeps the
-release back:
+Release 1.0 is **not declared**. On the build above the partition's release
+run L4 (`signoff run signoff/lpm_pipe.toml --release`) says SIGNOFF PASS;
+the top's release run L5 had not ended when this was written. What keeps
+the release back:
 
-- the project's flat timing across both levels missed hold by 5.0 ps at FF
-  on 46 endpoints into `u_pipe3` in S12 (`signoff/pending`, row
-  `flat_timing`); it passed in `func` on runs P10 and R10 after the fixes
-  above, but has not yet run whole on a build whose two sign-offs pass;
-- the one `make signoff` from a clean checkout of one commit (5eaddb7) had
-  not ended;
+- flat timing between the levels misses setup by 23.8 ps at SS in `func`
+  and `bist` at one scan port path, `scan_in[2]` into
+  `u_pipe0/dreq_suffix[4]_reg/SI` (`signoff/pending`, row `flat_timing`),
+  which the top's own sign-off passes on its partition models; the cause
+  is not yet traced;
+- no single `make signoff` from a clean checkout of one commit has passed:
+  the build above ran from 5eaddb7 to the top's route, and its ECO and
+  final stages from 22eb4b8;
+- `make views` has not been run on this build (the views of runs P8 and R8
+  were built and read back);
 - at the top, control mutant 92 (`rtl/lpm_bist.sv:74`, an engine that
   reports done while idle) survives; the partition's bench catches it.
 
-Closed since the last release candidate (run S8): the top's hold at FF
-(S8: -3.2 ps; S12: +1.9 ps), flat clock skew (S8: 140.3 ps; now 89.1 ps),
-the partition's slew at one 96-load net (S10), and the ECO's detailed
-route, which had stopped on DRT-1231 (R7). The hand-off views of both
-levels were built and read back on the databases of runs P8 and R8
-(`make views`).
+Closed since run S12: flat hold between the levels (S12: -5.0 ps on 46
+endpoints; now +6.6 ps in every mode), by partition models that carry the
+partition's derates and the clock pin's slew and by `pipe_` input budgets
+derived from the top's measured port path; the partition's clock slew at
+a clock gate whose registers spread over 43.5 um (S13); and the slew and
+hold that the top's ECO route moved (S16).
 
 ## RTL freeze
 
