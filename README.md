@@ -9,7 +9,7 @@ first-level table in eight `fakeram_256x64` macros, and routes longer than
 match is returned to the pipe's reorder buffer. Tables are loaded through a
 16-bit register ring at 250 MHz.
 
-![Top level, routed (run R8)](runs/celaeno_lpm_route.png)
+![Top level, routed (run R12)](runs/celaeno_lpm_route.png)
 
 Both levels say SIGNOFF PASS on one build started from an empty build
 folder: the partition `lpm_pipe` in its sign-off S15 and release run L4,
