@@ -284,5 +284,12 @@ pins are timed whatever ``scan_en`` holds): the top's wire from
 121.3 ps, behind partition hold buffers that the -40 ps rule does not
 cover (``scan_in`` is a spine input). The top's sign-off passes the same
 path on its models; why the two differ by more than 23.8 ps was not traced
-in this session. It stays in ``signoff/pending``. ``scan_shift`` and
-``gatesim_bist`` had not ended when this was written.
+in this session. It stays in ``signoff/pending``. ``scan_shift`` passed
+(27 chains, 12,899 flops); ``gatesim_bist`` had not ended when this was
+written.
+
+The top's release run L5 on R12, beside S17:
+
+.. code-block:: text
+
+    SIGNOFF PASS celaeno_lpm: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults

@@ -683,3 +683,13 @@ cells without macros. Each run has a record beside this table.
      - 0
      - SIGNOFF PASS
      - :doc:`r10_closure_run`
+   * - L5
+     - celaeno_lpm
+     - release
+     - +7.1
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS
+     - :doc:`r10_closure_run`

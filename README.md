@@ -13,7 +13,7 @@ match is returned to the pipe's reorder buffer. Tables are loaded through a
 
 Both levels say SIGNOFF PASS on one build started from an empty build
 folder: the partition `lpm_pipe` in its sign-off S15 and release run L4,
-the top `celaeno_lpm` in its sign-off S17 (flow runs P11, T12, C10, R11 and
+the top `celaeno_lpm` in its sign-off S17 and release run L5 (flow runs P11, T12, C10, R11 and
 R12; record `runs/r10_closure_run.rst`). That build ran as
 `make signoff RECORD=--record` from a clean checkout of commit 5eaddb7 to
 the end of the top's route stage; the top's sign-off on it (S16) failed on
@@ -73,9 +73,9 @@ added to reach a size.
 ## Release
 
 Release 1.0 is **not declared**. On the build above the partition's release
-run L4 (`signoff run signoff/lpm_pipe.toml --release`) says SIGNOFF PASS;
-the top's release run L5 had not ended when this was written. What keeps
-the release back:
+run L4 (`signoff run signoff/lpm_pipe.toml --release`) and the top's L5
+(`signoff run signoff/celaeno_lpm.toml --release`, on R12) say SIGNOFF
+PASS. What keeps the release back:
 
 - flat timing between the levels misses setup by 23.8 ps at SS in `func`
   and `bist` at one scan port path, `scan_in[2]` into
