@@ -285,8 +285,9 @@ pins are timed whatever ``scan_en`` holds): the top's wire from
 cover (``scan_in`` is a spine input). The top's sign-off passes the same
 path on its models; why the two differ by more than 23.8 ps was not traced
 in this session. It stays in ``signoff/pending``. ``scan_shift`` passed
-(27 chains, 12,899 flops); ``gatesim_bist`` had not ended when this was
-written.
+(27 chains, 12,899 flops) and so did ``gatesim_bist`` (March C- on all 40
+macros of the final netlists); ``scripts/checks.sh`` exited 1, on
+``flat_timing`` alone.
 
 The top's release run L5 on R12, beside S17:
 
