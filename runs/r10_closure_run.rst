@@ -283,8 +283,13 @@ pins are timed whatever ``scan_en`` holds): the top's wire from
 ``place10208`` to ``u_pipe0``'s pin takes 77.7 ps and the first cell inside
 121.3 ps, behind partition hold buffers that the -40 ps rule does not
 cover (``scan_in`` is a spine input). The top's sign-off passes the same
-path on its models; why the two differ by more than 23.8 ps was not traced
-in this session. It stays in ``signoff/pending``. ``scan_shift`` passed
+path on its models. Timed on R12 in an OpenSTA session with the top's SS
+model, the path reads +23.0 ps: the model's setup value at ``scan_in[2]``
+is 4.7 ps, a single value taken at a small slew, while the top's wire from
+``place10208`` (21.5 fF) reaches the pin at 167.7 ps of slew, which makes
+the partition's first buffer (``hold2697``) 121.3 ps slow in flat timing.
+The fix is a slew limit on the nets into partition pins at the top, so that
+the model's assumption holds, or models with slew tables. It stays in ``signoff/pending``. ``scan_shift`` passed
 (27 chains, 12,899 flops) and so did ``gatesim_bist`` (March C- on all 40
 macros of the final netlists); ``scripts/checks.sh`` exited 1, on
 ``flat_timing`` alone.

@@ -80,8 +80,9 @@ PASS. What keeps the release back:
 - flat timing between the levels misses setup by 23.8 ps at SS in `func`
   and `bist` at one scan port path, `scan_in[2]` into
   `u_pipe0/dreq_suffix[4]_reg/SI` (`signoff/pending`, row `flat_timing`),
-  which the top's own sign-off passes on its partition models; the cause
-  is not yet traced;
+  which the top's own sign-off passes on its partition models: each
+  model input has one setup value, taken at a small slew, and the top's
+  long wire reaches that pin at 167.7 ps of slew;
 - no single `make signoff` from a clean checkout of one commit has passed:
   the build above ran from 5eaddb7 to the top's route, and its ECO and
   final stages from 22eb4b8;
