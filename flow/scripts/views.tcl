@@ -11,13 +11,16 @@ foreach lib [concat $::env(${corner_name}_LIBS) $::env(MACRO_${corner_name}_LIBS
 }
 read_db [file join $out 6_final.odb]
 
-# Clock ports without a driving cell
-# write_timing_model would add the driver's delay to every arc, while the level above
-# drives the pin from its own tree. The partition's SDC leaves the driver out under
-# ::timing_model_view, and the top's drives every input, so a driving cell on a clock
-# source port is dropped here while the SDC is read.
+# Driving cells
+# write_timing_model would add the driver's delay to every arc of a clock port, while the
+# level above drives the pin from its own tree. The partition's SDC leaves the driver out
+# under ::timing_model_view, and the top's drives every input, so a driving cell on a clock
+# source port is dropped here while the SDC is read. The other inputs' driving cells wait
+# until each input's setup and hold have been taken over the pin's slew, since a driving
+# cell takes precedence over a transition.
 set ::timing_model_view 1
 set ::clock_tree_built 1
+set ::drive_cells {}
 rename ::sta::set_drive_cell_cmd ::sta::set_drive_cell_any
 proc ::sta::set_drive_cell_cmd {library cell port args} {
   set clock_ports {}
@@ -27,7 +30,7 @@ proc ::sta::set_drive_cell_cmd {library cell port args} {
     }
   }
   if {[get_full_name $port] ni $clock_ports} {
-    ::sta::set_drive_cell_any $library $cell $port {*}$args
+    lappend ::drive_cells [list $library $cell $port {*}$args]
   }
 }
 
@@ -52,9 +55,19 @@ foreach clock [all_clocks] {
 }
 read_spef $spef
 
-# The model, with the derates' loss added to each input's setup and hold
+# Each input's setup and hold over the pin's slew, with the constraints' derates
 source flow/scripts/model_ocv.tcl
+set sweep [model_ocv::slew_sweep]
+foreach call $::drive_cells {
+  ::sta::set_drive_cell_any {*}$call
+}
+if {![llength $::drive_cells]} {
+  utl::error FLW 67 "the constraints of $design give no input a driving cell"
+}
+
+# The model, with the derates' loss added to each input's setup and hold
 set lib_file [file join $views ${design}_$corner.lib]
+set input_slews [model_ocv::input_slews]
 write_timing_model -library_name ${design}_$corner -cell_name $design $lib_file
 model_ocv::zero_input_delays
 set derated [model_ocv::input_slacks]
@@ -63,3 +76,6 @@ set plain [model_ocv::input_slacks]
 lassign [model_ocv::raise_checks $lib_file [model_ocv::derate_loss $plain $derated]] inputs hold setup
 utl::info FLW 50 "model $corner: $inputs inputs' setup and hold raised by the derates,\
   at most [format %.1f $hold] ps hold and [format %.1f $setup] ps setup"
+lassign [model_ocv::slew_tables $lib_file $sweep $input_slews] inputs hold setup
+utl::info FLW 66 "model $corner: $inputs inputs' setup and hold tabled over the pin's slew, at most\
+  [format %.1f $hold] ps more hold at 5 ps and [format %.1f $setup] ps more setup at 320 ps"
