@@ -334,11 +334,27 @@ Some points to note when using them:
   partition is corrected the same way. On the databases of runs P8 and R8
   this raised the partition's inputs by up to 7.9 ps of hold and 11.3 ps of
   setup at FF (14.3 and 20.6 ps at SS), and the top's by up to 18.7 and
-  23.5 ps (29.7 and 45.0 ps at SS). Each arc is a single value, taken at one
-  slew on the clock ports: 23 ps at FF and 37 ps at SS, what the top's tree
-  gives a partition's clock pin (run R8). A chip tree with another slew
+  23.5 ps (29.7 and 45.0 ps at SS). The clock arcs are single values, taken
+  at one slew on the clock ports: 23 ps at FF and 37 ps at SS, what the top's
+  tree gives a partition's clock pin (run R8). A chip tree with another slew
   moves hold by about 0.2 ps and setup by about -0.2 ps for each ps of slew
   more (4.4 ps for 20 ps on the partition).
+* Each input's setup and hold values are tables over the input pin's own
+  slew (template ``constraint_slew``, 5 to 320 ps). A single value, taken at
+  the slew of the session's driving cell (about 11 ps), read 46.8 ps of
+  setup too little at a partition pin that the top's wire reached at
+  167.7 ps (sign-off S17, flat timing). Each table holds the single value at
+  the session's own slew and adds what the input's worst path loses at each
+  other slew, never less: setup grows with a slower pin and hold with a
+  faster one. On the partition of run P12 the slow model gains up to
+  61.4 ps of setup at 320 ps and 13.3 ps of hold at 5 ps (``scan_en``, to which
+  its own driving cell gives 40 to 80 ps), the fast model 42.5 and 4.4 ps.
+  Each such input also carries a ``max_transition`` of 100 ps. The top's
+  timing repair puts no repeaters on a wire with one load, and with the
+  tables alone a 150 um wire from a scan port reached
+  ``u_pipe2/scan_in[2]`` at 304 ps, 57.3 ps short of setup (run C11); the
+  electrical repair keeps the limit with repeaters. A chip driving the
+  top's inputs must keep the same limit.
 * Time the models with propagated clocks. In a session that loaded both
   corners with ideal clocks, OpenSTA took the slow model's clock latency out
   of the fast model's clock-to-output (179.2 ps less 159.5 ps for the

@@ -19,6 +19,11 @@ namespace eval model_ocv {
   # limit of 320 ps
   variable slews {5 10 20 40 80 160 320}
   variable template constraint_slew
+  # The slew limit (ps) that the model gives each tabled input. The top's timing repair
+  # does not put repeaters on a wire with one load, while its electrical repair does so
+  # for a slew limit: on run C11 the tables alone left a 150 um wire from a scan port's
+  # BUFx16f at 304 ps on u_pipe2/scan_in[2], 57.3 ps short of setup.
+  variable slew_limit 100
 
   # {input {hold setup}}: the worst slack from each input other than a clock, "" where no
   # path starts there.
@@ -175,10 +180,12 @@ namespace eval model_ocv {
   # Rewrite the model's setup and hold values of each swept input as tables over the
   # constrained pin's slew. Each table holds the model's value at the input's own slew in
   # the session, and adds what the slack loses at each other slew, never less than 0.
-  # Setup thus grows with a slower pin and hold with a faster one.
+  # Setup thus grows with a slower pin and hold with a faster one. Each such input also
+  # gets the slew limit.
   proc slew_tables {lib_file sweep input_slews} {
     variable slews
     variable template
+    variable slew_limit
     set adds {}
     set worst_hold 0.0
     set worst_setup 0.0
@@ -207,6 +214,7 @@ namespace eval model_ocv {
     set groups 0
     set changed 0
     set inserted 0
+    set limits 0
     set result {}
     foreach line $lines {
       if {!$inserted && [regexp {^\s*cell\s*\(} $line]} {
@@ -218,6 +226,11 @@ namespace eval model_ocv {
       if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
         set pin $name
         set type ""
+      } elseif {[dict exists $adds $pin] && $type eq ""
+          && [regexp {^(\s*)direction : input;} $line -> indent]} {
+        lappend result $line
+        set line "${indent}max_transition : $slew_limit;"
+        incr limits
       } elseif {[regexp {timing_type : (\w+);} $line -> name]} {
         set type $name
         if {[dict exists $adds $pin] && $type in {hold_rising setup_rising}} {
@@ -241,9 +254,10 @@ namespace eval model_ocv {
       }
       lappend result $line
     }
-    if {!$inserted || $groups < 2 * [dict size $adds] || $changed != 2 * $groups} {
+    if {!$inserted || $groups < 2 * [dict size $adds] || $changed != 2 * $groups
+        || $limits != [dict size $adds]} {
       utl::error FLW 65 "model $lib_file: $changed tables in $groups setup and hold groups\
-        for [dict size $adds] inputs"
+        and $limits slew limits for [dict size $adds] inputs"
     }
     set channel [open $lib_file w]
     puts -nonewline $channel [join $result \n]
