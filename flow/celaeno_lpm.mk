@@ -13,6 +13,12 @@ THREADS := 12
 # south edge reach the southern partitions' pins over about 200 um, and one BUFx16 drove
 # that wire with a 333 ps slew and missed setup by 5.5 ps after global route (run R2).
 export REPAIR_MAX_WIRE_UM := 150
+# The electrical repair before routing keeps 40% of slew margin. The partitions' scan_in
+# pins have a 100 ps limit in the partition's models, and in run R13 the detailed routes
+# put u_pipe2/scan_in[0] at 159.1 ps where the repair on the global route had met it; the
+# ECO's own slew repair then cut that wire with a BUFx2 that it timed with no wire behind
+# it (signoff/pending).
+export REPAIR_SLEW_MARGIN := 40
 
 # Partition abstract
 # The top places lpm_pipe from an abstract of the partition's database named by

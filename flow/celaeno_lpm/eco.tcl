@@ -67,8 +67,16 @@ proc eco_mend_hold {} {
   utl::info FLW 35 "$count ECO hold buffers inserted by name"
 }
 
+# Setup margin
+# The route of the whole top after the ECO moves setup too: in run R13 the ECO found no
+# setup miss on the extracted routes (+0.5 ps), and the new route put scan_in[10] into
+# u_pipe2/scan_in[2] at -7.5 ps. The top's ECO keeps 15 ps of setup.
 rename repair_timing repair_timing_stage
 proc repair_timing {args} {
+  set index [lsearch $args -setup_margin]
+  if {$index >= 0} {
+    lset args [expr {$index + 1}] 15
+  }
   repair_timing_stage {*}$args
   if {"-hold" in $args} {
     repair_timing_stage -hold -hold_margin 0 -verbose

@@ -42,11 +42,15 @@ proc load_stage {db} {
 
 # Electrical repair
 # A level may cap the length of an unbuffered wire (REPAIR_MAX_WIRE_UM), so that a long
-# net from a port or between blocks gets repeaters even where its slew and load pass.
+# net from a port or between blocks gets repeaters even where its slew and load pass, and
+# may keep a slew margin (REPAIR_SLEW_MARGIN, percent) against the detailed routes.
 proc repair_electrical {} {
+  set options {}
   if {[info exists ::env(REPAIR_MAX_WIRE_UM)] && $::env(REPAIR_MAX_WIRE_UM) ne ""} {
-    repair_design -max_wire_length $::env(REPAIR_MAX_WIRE_UM)
-  } else {
-    repair_design
+    lappend options -max_wire_length $::env(REPAIR_MAX_WIRE_UM)
   }
+  if {[info exists ::env(REPAIR_SLEW_MARGIN)] && $::env(REPAIR_SLEW_MARGIN) ne ""} {
+    lappend options -slew_margin $::env(REPAIR_SLEW_MARGIN)
+  }
+  repair_design {*}$options
 }
