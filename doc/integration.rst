@@ -349,6 +349,8 @@ Some points to note when using them:
   faster one. On the partition of run P12 the slow model gains up to
   61.4 ps of setup at 320 ps and 13.3 ps of hold at 5 ps (``scan_en``, to which
   its own driving cell gives 40 to 80 ps), the fast model 42.5 and 4.4 ps.
+  The top's own slow model of run R13 gains up to 61.3 ps of setup and
+  9.0 ps of hold on its 225 tabled inputs.
   Each such input also carries a ``max_transition`` of 100 ps. The top's
   timing repair puts no repeaters on a wire with one load, and with the
   tables alone a 150 um wire from a scan port reached
@@ -383,7 +385,11 @@ propagated clocks.
 The views of run S4 were written with ``VIEW_SDC_DIR`` naming a copy of
 the constraints of commit d55d813, because that database predates the
 BIST-active register copies. The views of runs P8 and R8 were written from
-the committed constraints, and every view was read back.
+the committed constraints, and every view was read back. So were those of
+runs P13 and R13 (commit 1850026, with the slew tables): the top's
+read-back, with the partition's views, reads setup -7.5 ps at
+``u_pipe2/scan_in[2]`` in ``func`` and ``bist`` (the miss of sign-off S19)
+and hold +9.6 ps at FF.
 
 Virus vector set
 ----------------

@@ -693,3 +693,113 @@ cells without macros. Each run has a record beside this table.
      - 0
      - SIGNOFF PASS
      - :doc:`r10_closure_run`
+   * - P12
+     - lpm_pipe
+     - route
+     - +5.7
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 7,195, 1,010.4
+     - :doc:`r13_release_run`
+   * - L6
+     - lpm_pipe
+     - release
+     - +5.6
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS
+     - :doc:`r13_release_run`
+   * - T13
+     - celaeno_lpm
+     - place
+     - +12.8
+     - 0
+     - +1.8 (FF)
+     - 
+     - 
+     - 27,266, 4,862.2
+     - :doc:`r13_release_run`
+   * - C11
+     - celaeno_lpm
+     - cts
+     - -57.3
+     - -238.5
+     - +5.0 (FF)
+     - 
+     - 
+     - 30,075, 5,246.9 (stopped)
+     - :doc:`r13_release_run`
+   * - P13
+     - lpm_pipe
+     - route
+     - +5.7
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 7,195, 1,010.4
+     - :doc:`r13_release_run`
+   * - S18
+     - lpm_pipe
+     - sign-off
+     - +5.6
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS
+     - :doc:`r13_release_run`
+   * - L7
+     - lpm_pipe
+     - release
+     - +5.6
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS
+     - :doc:`r13_release_run`
+   * - T14
+     - celaeno_lpm
+     - place
+     - +15.8
+     - 0
+     - +1.6 (FF)
+     - 
+     - 
+     - 27,371, 4,875.6
+     - :doc:`r13_release_run`
+   * - C12
+     - celaeno_lpm
+     - cts
+     - -13.7
+     - -13.7
+     - +4.9 (FF)
+     - 
+     - 
+     - 30,450, 5,277.9
+     - :doc:`r13_release_run`
+   * - R13
+     - celaeno_lpm
+     - route, eco and final
+     - -7.5
+     - -16.4
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 35,892, 5,682.2
+     - :doc:`r13_release_run`
+   * - S19
+     - celaeno_lpm
+     - sign-off
+     - -7.8
+     - -17.0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - SIGNOFF FAIL (slack, electrical)
+     - :doc:`r13_release_run`

@@ -9,59 +9,65 @@ first-level table in eight `fakeram_256x64` macros, and routes longer than
 match is returned to the pipe's reorder buffer. Tables are loaded through a
 16-bit register ring at 250 MHz.
 
-![Top level, routed (run R12)](runs/celaeno_lpm_route.png)
+![Top level, routed (run R13)](runs/celaeno_lpm_route.png)
 
-Both levels say SIGNOFF PASS on one build started from an empty build
-folder: the partition `lpm_pipe` in its sign-off S15 and release run L4,
-the top `celaeno_lpm` in its sign-off S17 and release run L5 (flow runs P11, T12, C10, R11 and
-R12; record `runs/r10_closure_run.rst`). That build ran as
-`make signoff RECORD=--record` from a clean checkout of commit 5eaddb7 to
-the end of the top's route stage; the top's sign-off on it (S16) failed on
-hold (-1.4 ps) and slew after the ECO's route, and the top's ECO and final
-stages were then run again on the same build from commits 0163afe and
-22eb4b8 (run R12). The flow inputs of every stage of that build are those
-of 22eb4b8, but no single `make signoff` from a clean checkout of one commit
-has passed.
+The figures below come from one `make signoff RECORD=--record` from a clean
+checkout of commit 1850026 with an empty build folder (runs P13 to R13,
+sign-offs S18 and S19; record `runs/r13_release_run.rst`). On that run the
+partition `lpm_pipe` says SIGNOFF PASS (S18, and release run L7), and the
+top `celaeno_lpm` says SIGNOFF FAIL (S19) on two items, both on the scan
+ports' wires into the partitions:
 
-The design is still **not closed**. The project's own checks on S15 and
-S17 all pass but flat timing: hold now passes flat in every mode (+6.6 ps
-at FF between the levels, against -5.0 ps in S12), but setup misses by
-23.8 ps at SS in `func` and `bist` at one endpoint, `scan_in[2]` into
-`u_pipe0/dreq_suffix[4]_reg/SI`, a scan port path that the top's sign-off
-passes on its partition models. Release 1.0 is not declared. Every open
-item stands in `signoff/pending` with its figure and cause.
+- setup -7.8 ps at SS in `func` and `bist`, `scan_in[10]` into
+  `u_pipe2/scan_in[2]` (4 of 19,050 endpoints, 17.0 ps in all);
+- slew over the partition pins' 100 ps limit at 3 pins, up to 127.5 ps at
+  `u_pipe2/scan_in[0]`.
+
+The design is therefore **not signed off** and **not closed**, and release
+1.0 is not declared. The partition's timing models now give each input's
+setup and hold as tables over the pin's slew, and flat timing between the
+levels (-7.2 ps) now agrees with the top's own sign-off (-7.8 ps); before
+(S17) the top passed a path that flat timing missed by 23.8 ps. The cause
+of both misses is traced to the top's timing ECO (its slew repair sees no
+wire on the nets it makes, and its route of the whole top keeps no setup
+margin); see `signoff/pending` and the record. The earlier build of S15
+and S17, which passed at both levels, ran from two commits and missed flat
+setup (`runs/r10_closure_run.rst`).
 
 ## Targets and results
 
 Each figure names the run that made it. Flow and sign-off runs are recorded
-in runs/ (runs.rst has the table). The figures come from the build
-described above: the partition's flow run P11 and sign-off S15 on commit
-5eaddb7, the top's flow runs T12 to R11 on 5eaddb7 and R12 (ECO and final)
-on 22eb4b8, its sign-off S17 on that database, and the project's own checks
-("checks", `scripts/checks.sh`) on S15 and S17. "bench", "mutants" and
-"coverage" are those checks of S17 and S15.
+in runs/ (runs.rst has the table). All figures are from the run of commit
+1850026 described above: the partition's flow run P13 and sign-off S18,
+the top's flow runs T14, C12 and R13 and sign-off S19, and the project's
+own checks ("checks", `scripts/checks.sh`, run on S18 and S19 by hand,
+since `make signoff` stops at a failed sign-off). "bench", "mutants" and
+"coverage" are those items of S19 and S18. `runs/signoff.csv` holds the
+figures of S18 and S19.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Lookup rate, slowest pipe, half deep, one update per 1,000 cycles | at least 0.992 | 0.999 | bench `throughput` |
 | Deep latency without contention | at most 14 cycles | 13 | bench `latency` |
-| Setup, slow corner, 5% OCV, 25 ps uncertainty | no negative slack | partition +5.6 ps; top +7.1 ps; flat between the levels **-23.8 ps** (`scan_in[2]` into `u_pipe0`, `func` and `bist`), inside each level met | S15, S17, checks |
-| Hold, fast corner | no negative slack | partition +8.3 ps; top +6.3 ps; flat +6.6 ps between the levels, every mode | S15, S17, checks |
-| Clock insertion, flat | at most 595 ps | 461.4 ps SS, 310.6 ps FF | checks (`flat_clock`) |
-| Clock skew, flat | at most 100 ps | 97.6 ps SS, 78.5 ps FF | checks (`flat_clock`) |
-| Partition utilization | 53% | 53.3% routed, without fill | P11 |
-| SLVT share | at most 28% of cells | 1.5% partition, 4.2% top | checks (`layout_figures.py`) |
+| Setup, slow corner, 5% OCV, 25 ps uncertainty | no negative slack | partition +5.6 ps; top **-7.8 ps** (`scan_in[10]` into `u_pipe2`, `func` and `bist`); flat **-7.2 ps** between the levels and **-2.1 ps** inside the top | S18, S19, checks |
+| Hold, fast corner | no negative slack | partition +8.3 ps; top +9.6 ps; flat +8.9 ps, every mode | S18, S19, checks |
+| Clock insertion, flat | at most 595 ps | 451.4 ps SS, 298.9 ps FF | checks (`flat_clock`) |
+| Clock skew, flat | at most 100 ps | 91.7 ps SS, 70.4 ps FF | checks (`flat_clock`) |
+| Clock slew | at most 60 ps | partition 50.5 ps, top 42.7 ps at TT | S18, S19 |
+| Partition utilization | 53% | 53.3% routed, without fill | P13 |
+| SLVT share | at most 28% of cells | 1.5% partition, 4.1% top | checks (`layout_figures.py`) |
 | Channels | at most 12 um | 10.0 um partition, 10.8 um top | checks (`layout_figures.py`) |
-| Static IR drop, partition at virus power | at most 0.4% | 0.191% (VDD), 0.183% (VSS) | S15 |
-| Static IR drop, top at virus power | at most 2.0% | 1.069% on VDD, 1.027% on VSS | S17 |
+| Static IR drop, partition at virus power | at most 0.4% | 0.191% (VDD), 0.183% (VSS) | S18 |
+| Static IR drop, top at virus power | at most 2.0% | 0.998% on VDD, 1.028% on VSS | S19 |
 | IR sum of both levels at virus power | at most 2.4% (3% at 1.25x) | 1.078% at worst (`u_pipe2`, VSS), 1.347% at 1.25x | checks (`ir_sum.py`) |
-| Routing | M1 to M6 in a partition, M7 at the top | partition 0 violations; top on M2 to M7, 0 violations | S15, S17 |
-| DRC, LVS | clean | both pass at both levels | S15, S17 |
-| Macro power | 2.5 and 8 mW per fakeram, each partition at its own power | met at both levels; 187.6 mW at the top, 24.73 mW per partition | S15, S17, checks (`macro_power.py`) |
-| Scan | at most 800 flops a chain, one domain | 27 chains shift on the final netlists, longest 723 flops, both reset synchronizers off the chains | checks (`scan_shift.py`) |
+| Electrical | slew and load within the limits | partition met; top **3 pins** over the partition pins' 100 ps slew limit (up to 127.5 ps) | S18, S19 |
+| Routing | M1 to M6 in a partition, M7 at the top | partition 0 violations; top on M2 to M7, 0 violations | S18, S19 |
+| DRC, LVS | clean | both pass at both levels | S18, S19 |
+| Macro power | 2.5 and 8 mW per fakeram, each partition at its own power | met at both levels; 187.6 mW at the top, 24.73 mW per partition | S18, S19, checks (`macro_power.py`) |
+| Scan | at most 800 flops a chain, one domain | 27 chains shift on the final netlists, 12,899 flops | checks (`scan_shift.py`) |
 | BIST on the final netlists | all 40 macros | March C- on 32 L1 macros and 8 banks, bench passes | checks (`gatesim_bist.py`) |
-| Cells | about 98,000 placed | 64,538 (4 x 7,195 + 35,758) | P11, R12 |
-| Mutants, coverage | 85% of 30, 70% of 20 control; 90% lines and branches | top 30 of 30, 19 of 20 (mutant 92, `rtl/lpm_bist.sv:74`, survives); partition 30 of 30, 20 of 20; lines 100%, branches 99.68% top and 100% partition | S17, S15 |
+| Cells | about 98,000 placed | 64,672 (4 x 7,195 + 35,892) | P13, R13 |
+| Mutants, coverage | 85% of 30, 70% of 20 control; 90% lines and branches | top 30 of 30, 19 of 20 (mutant 92, `rtl/lpm_bist.sv:74`, survives); partition 30 of 30, 20 of 20; lines 100%, branches 99.68% top and 100% partition | S19, S18 |
 
 Cell counts at first synthesis, with `PIVOTS` = 6 (the largest allowed, and
 the nearest to the planned size): `lpm_pipe` 5,437 cells against 20,000
@@ -72,31 +78,29 @@ added to reach a size.
 
 ## Release
 
-Release 1.0 is **not declared**. On the build above the partition's release
-run L4 (`signoff run signoff/lpm_pipe.toml --release`) and the top's L5
-(`signoff run signoff/celaeno_lpm.toml --release`, on R12) say SIGNOFF
-PASS. What keeps the release back:
+Release 1.0 is **not declared**. On the run of commit 1850026 the
+partition's release run L7 (`signoff run signoff/lpm_pipe.toml --release`)
+says SIGNOFF PASS; the top's release run was not made, since its sign-off
+S19 failed. `make views` built every view of both levels on that build and
+read each back; the top's read-back with the partition's views reads the
+same setup miss (-7.5 ps at `u_pipe2/scan_in[2]`). What keeps
+the release back:
 
-- flat timing between the levels misses setup by 23.8 ps at SS in `func`
-  and `bist` at one scan port path, `scan_in[2]` into
-  `u_pipe0/dreq_suffix[4]_reg/SI` (`signoff/pending`, row `flat_timing`),
-  which the top's own sign-off passes on its partition models: each
-  model input has one setup value, taken at a small slew, and the top's
-  long wire reaches that pin at 167.7 ps of slew;
-- no single `make signoff` from a clean checkout of one commit has passed:
-  the build above ran from 5eaddb7 to the top's route, and its ECO and
-  final stages from 22eb4b8;
-- `make views` has not been run on this build (the views of runs P8 and R8
-  were built and read back);
+- the top misses setup by 7.8 ps at SS in `func` and `bist` at
+  `scan_in[10]` into `u_pipe2/scan_in[2]` and slew at 3 partition pins
+  (`signoff/pending`, rows `celaeno_lpm:slack` and
+  `celaeno_lpm:electrical`), and flat timing misses setup by 7.2 ps between
+  the levels and 2.1 ps inside the top (row `flat_timing`);
+- so no `make signoff` from a clean checkout of one commit has passed at
+  both levels;
 - at the top, control mutant 92 (`rtl/lpm_bist.sv:74`, an engine that
   reports done while idle) survives; the partition's bench catches it.
+  It is not proved equivalent at the top.
 
-Closed since run S12: flat hold between the levels (S12: -5.0 ps on 46
-endpoints; now +6.6 ps in every mode), by partition models that carry the
-partition's derates and the clock pin's slew and by `pipe_` input budgets
-derived from the top's measured port path; the partition's clock slew at
-a clock gate whose registers spread over 43.5 um (S13); and the slew and
-hold that the top's ECO route moved (S16).
+Closed since run S17: the difference between the partition's timing model
+and flat timing at a slow partition pin (46.8 ps in S17, 0.6 ps in S19), by
+setup and hold tables over each input's slew and a 100 ps slew limit on
+each partition input (commits c0b00ad, 1850026).
 
 ## RTL freeze
 
