@@ -102,6 +102,11 @@ and flat timing at a slow partition pin (46.8 ps in S17, 0.6 ps in S19), by
 setup and hold tables over each input's slew and a 100 ps slew limit on
 each partition input (commits c0b00ad, 1850026).
 
+Commit 25f935f gives the top 40% of slew margin in its electrical repair
+before routing and 15 ps of setup margin in its timing ECO, against the
+two misses of S19. No whole run of that commit has ended yet, so no figure
+above comes from it.
+
 ## RTL freeze
 
 The RTL was frozen at commit 94a0605. Its last change gave the top a tenth
