@@ -8,9 +8,10 @@ chip team needs to place, power, clock, time and test the block. The ports and
 their behaviour are in :doc:`interface`, and the reasons behind the sizes are
 in :doc:`specification`.
 
-Both levels pass sign-off (runs S11 and S12), but the project's flat timing
-across the levels misses hold by 5.0 ps at FF, so the block is not closed
-and release 1.0 is not declared. Every figure below names the run that
+Both levels pass sign-off (runs S20 and S21) on one ``make signoff`` from a
+clean checkout of commit 25f935f, which is release 1.0, and the project's
+flat timing across the levels passes (+13.8 ps of setup at SS and +7.7 ps
+of hold at FF between the levels). Every figure below names the run that
 produced it, and the figures are kept in one table at the end of this page,
 so they can be updated in one place as new runs land.
 
@@ -349,8 +350,8 @@ Some points to note when using them:
   faster one. On the partition of run P12 the slow model gains up to
   61.4 ps of setup at 320 ps and 13.3 ps of hold at 5 ps (``scan_en``, to which
   its own driving cell gives 40 to 80 ps), the fast model 42.5 and 4.4 ps.
-  The top's own slow model of run R13 gains up to 61.3 ps of setup and
-  9.0 ps of hold on its 225 tabled inputs.
+  The top's own slow model of run R14 gains up to 61.3 ps of setup and
+  9.3 ps of hold on its 225 tabled inputs.
   Each such input also carries a ``max_transition`` of 100 ps. The top's
   timing repair puts no repeaters on a wire with one load, and with the
   tables alone a 150 um wire from a scan port reached
@@ -389,7 +390,10 @@ the committed constraints, and every view was read back. So were those of
 runs P13 and R13 (commit 1850026, with the slew tables): the top's
 read-back, with the partition's views, reads setup -7.5 ps at
 ``u_pipe2/scan_in[2]`` in ``func`` and ``bist`` (the miss of sign-off S19)
-and hold +9.6 ps at FF.
+and hold +9.6 ps at FF. So were those of release 1.0, runs P14 and R14
+(commit 25f935f): the top's read-back, with the partition's views, reads
+setup +8.8 ps at SS and hold +6.8 ps at FF in ``func`` and ``bist``, the
+figures of sign-off S21.
 
 Virus vector set
 ----------------
@@ -453,39 +457,39 @@ Figures
      - 86.886 x 143.64 um (12,480 um2)
      - S11
    * - power at the virus workload, typical corner
-     - 187.6 mW, with each partition at 24.73 mW and each bank at 8 mW
-     - S17, S15
+     - 187.7 mW, with each partition at 24.73 mW and each bank at 8 mW
+     - S21, S20
    * - static IR drop, top, at virus power
-     - 1.069% on VDD, 1.027% on VSS (7.48 mV worst), limit 2.0%
-     - S17
+     - 1.001% on VDD, 1.028% on VSS (7.19 mV worst), limit 2.0%
+     - S21
    * - static IR drop, partition, at virus power
      - 0.191% on VDD, 0.183% on VSS, limit 0.4%
-     - S15
+     - S20
    * - IR drop of both levels added
      - 1.078% at worst (``u_pipe2``, VSS), 1.347% at 1.25 times, limit 2.4%
-     - S17
+     - S21
    * - ``core_clk`` arrival at the top's registers (port budget reference)
-     - 402.0 to 442.6 ps SS, 248.5 to 280.7 ps FF (flat timing, with the
+     - 392.9 to 456.6 ps SS, 244.7 to 286.4 ps FF (flat timing, with the
        derates)
-     - S17
+     - S21
    * - ``core_clk`` flat insertion, every register and macro of both levels
-     - 363.8 to 461.4 ps SS (mean 423.0), 232.1 to 310.6 ps FF (mean 269.9),
+     - 359.5 to 456.6 ps SS (mean 420.2), 228.4 to 300.9 ps FF (mean 267.7),
        limit 595 ps
-     - S17
+     - S21
    * - ``core_clk`` flat skew
-     - 97.6 ps SS, 78.5 ps FF, limit 100 ps; the registers of ``u_pipe1``
-       are clocked up to 30 ps after the top's at FF
-     - S17
+     - 97.0 ps SS, 72.5 ps FF, limit 100 ps; the registers of ``u_pipe3``
+       are clocked up to 14.5 ps after the top's latest at FF
+     - S21
    * - ``ring_clk`` arrival at its registers
-     - 169.0 to 197.9 ps SS (mean 189.4), 94.0 to 106.5 ps FF (mean 102.8)
-     - R8
+     - 167.0 to 197.5 ps SS (mean 187.8), 93.3 to 106.6 ps FF (mean 101.8)
+     - S21
    * - worst setup and hold slack, top
-     - +7.1 ps SS; +6.3 ps FF; flat between the levels -23.8 ps SS (one
-       scan port path into ``u_pipe0``, open) and +6.6 ps FF
-     - S17
+     - +8.8 ps SS; +6.8 ps FF; flat between the levels +13.8 ps SS and
+       +7.7 ps FF
+     - S21
    * - worst setup and hold slack, partition
      - +5.6 ps SS, +8.3 ps FF
-     - S15
+     - S20
    * - scan flops on chains
      - 12,899
      - S12

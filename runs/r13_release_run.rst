@@ -206,3 +206,115 @@ views, one instance per partition, reads:
 
 The partition's release run L7 said SIGNOFF PASS; the top's release run
 was not made, since its sign-off S19 had failed.
+
+P14 to R14, S20 and S21: the top's repair margins (commit 25f935f)
+------------------------------------------------------------------
+
+The third attempt works at the two causes above, in the top's flow only:
+the electrical repair before routing keeps 40% of slew margin
+(``REPAIR_SLEW_MARGIN``), so that the detailed routes leave no partition
+pin over its limit for the ECO's slew repair to cut, and the timing ECO
+keeps 15 ps of setup against the route of the whole top after it.
+Started as ``make signoff RECORD=--record`` in a clean clone of 25f935f,
+with an empty build folder, at 03:47.
+
+P14 repeated P13 exactly (7,195 cells, setup +5.7 ps, hold +8.3 ps). T15
+placed 27,482 cells at +15.6 ps; C13 read -13.7 ps after the
+tree, at the same scan port path as C12. R14 read -32.1 ps on the global
+route before its repair, and on the extracted routes before the ECO:
+
+.. code-block:: text
+
+    slow corner setup WNS 3.6 ps, TNS 0.0 ps
+    fast corner hold WNS -4.3 ps, TNS -32.8 ps
+    max slew: no pin over its limit                 (R13: 5 partition pins, up to 159.1 ps)
+
+The ECO put 3 buffers on 3 nets within 25% of their slew limit, repaired
+the 11 endpoints under 15 ps of setup (24 cells resized, 21 of them to a
+faster Vt, and 1 buffer) to +16.9 ps, added 4,279 hold buffers and routed
+the whole top again with 0 violations. The final stage swapped nothing:
+
+.. code-block:: text
+
+    [INFO FLW-0055] 0 slew swaps; 0 pins still over their slew limit
+    [INFO FLW-0042] 0 hold swaps; hold at FF 6.8 ps, setup at SS 8.8 ps
+      placed cells 36192, cell area 5734.1 um2
+      slow corner setup WNS 8.8 ps, TNS 0.0 ps
+      fast corner hold WNS 6.8 ps, TNS 0.0 ps
+      detailed route: 0 violations
+      slew limit missed at 0 pins, load limit at 0 pins
+
+The partition's sign-off S20 in that run:
+
+.. code-block:: text
+
+    SIGNOFF PASS lpm_pipe: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    setup_slack_ns=0.005633 hold_slack_ns=0.008294 power_mw=24.732
+
+The top's sign-off S21 in the same ``make``, and the release runs L8 and
+L9 (``--release``, each into a folder of its own) on the same build:
+
+.. code-block:: text
+
+    S21  SIGNOFF PASS celaeno_lpm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+         setup_slack_ns=0.008753 hold_slack_ns=0.006767 power_mw=187.66 cell_area_um2=5734.1
+         IR 1.001 % VDD, 1.028 % VSS; clock slew 43.2 ps at TT; mutants 30 of 30 and 19 of 20 (mutant 92 survives);
+         lines 100 %, branches 99.682 %
+    L8   SIGNOFF PASS lpm_pipe: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    L9   SIGNOFF PASS celaeno_lpm: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The clone has no locked limits beside it, so ``lock`` is not applicable
+there; ``signoff run --only lock`` in this repository passed at both levels
+on the same limits files.
+
+``make`` then ran the own checks, and every one passed:
+
+.. code-block:: text
+
+    PASS macro_power, ir_drop_sum (1.078 % at worst, u_pipe2 VSS; 1.347 % at 1.25x), virus_activity
+    PASS layout_pipe (53.28 %, SLVT 1.54 %, widest channel 10.003 um), layout_top (SLVT 4.37 %, 10.824 um)
+    PASS flat_timing
+         setup_func_SS_wns_ps 8.8, setup_bist_SS_wns_ps 8.8
+         setup_func_SS_between_levels_wns_ps 13.8 (0 of 3271 endpoints failing) scan_in[10] -> u_pipe2/dreq_suffix[4]_reg/SI
+         hold_func_FF_wns_ps 6.8, hold_shift_FF_wns_ps 6.8, hold_bist_FF_wns_ps 6.8
+         hold_func_FF_between_levels_wns_ps 7.7 (0 of 3005 endpoints failing)
+    PASS flat_clock (core_clk insertion 456.6 ps SS, 300.9 ps FF; skew 97.0 and 72.5 ps)
+    PASS bist_active_paths, scan_shift (27 chains, 12,899 flops), gatesim_bist
+
+This is the first ``make signoff`` from a clean checkout of one commit that
+gives SIGNOFF PASS at both levels with every own check passing; it is
+release 1.0. The three attempts at the top's scan port misses, each from
+a cause that the one before traced: slew tables (C11: -57.3 ps, a 304 ps
+pin), a 100 ps pin limit (S19: -7.8 ps and 3 slew misses, from the ECO),
+and the repair margins of 25f935f (S21: +8.8 ps, no slew miss).
+
+``make`` ended with ``EXIT=0`` after 161 minutes. ``make views`` then
+built every view of both levels on that build and read each back
+(``EXIT=0``):
+
+.. code-block:: text
+
+    func slow setup 8.8 ps at u_spine.bank_hop[14]_reg/D
+    func fast hold 6.8 ps at u_spine.g_bank[5].u_bank.captured_word[231]_reg/SI
+    bist slow setup 8.8 ps at u_spine.bank_hop[14]_reg/D
+    celaeno_lpm.lef and both models: 383 pins, u_celaeno_lpm placed in a 348.03 x 348.03 um outline
+    celaeno_lpm_pg.v: 50047 instances, 100094 supply pins, each on its rail
+    celaeno_lpm.gds: 174 cells in a 348.03 x 348.03 um outline, black boxes 8 fakeram7_256x256, 32 fakeram_256x64
+    [INFO FLW-0066] model slow: 225 inputs' setup and hold tabled over the pin's slew, at most 9.3 ps more hold at 5 ps and 61.3 ps more setup at 320 ps
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 25f935f: a ``make signoff RECORD=--record`` from a
+clean checkout of it, with an empty build folder, gave SIGNOFF PASS at both
+levels (S20, S21) and every own check passed; the release runs on that
+build said
+
+.. code-block:: text
+
+    SIGNOFF PASS lpm_pipe: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults      (L8)
+    SIGNOFF PASS celaeno_lpm: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults          (L9)
+
+and ``make views`` built and read back every view. Open at the release:
+control mutant 92 at the top survives (the bar is met, 19 of 20), and the
+ECO's slew repair still sees its own new nets without wires.

@@ -803,3 +803,83 @@ cells without macros. Each run has a record beside this table.
      - 0
      - SIGNOFF FAIL (slack, electrical)
      - :doc:`r13_release_run`
+   * - P14
+     - lpm_pipe
+     - route
+     - +5.7
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 7,195, 1,010.4
+     - :doc:`r13_release_run`
+   * - S20
+     - lpm_pipe
+     - sign-off
+     - +5.6
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS
+     - :doc:`r13_release_run`
+   * - L8
+     - lpm_pipe
+     - release
+     - +5.6
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS
+     - :doc:`r13_release_run`
+   * - T15
+     - celaeno_lpm
+     - place
+     - +15.6
+     - 0
+     - +1.6 (FF)
+     - 
+     - 
+     - 27,482, 4,896.5
+     - :doc:`r13_release_run`
+   * - C13
+     - celaeno_lpm
+     - cts
+     - -13.7
+     - -13.7
+     - +4.9 (FF)
+     - 
+     - 
+     - 30,577, 5,301.1
+     - :doc:`r13_release_run`
+   * - R14
+     - celaeno_lpm
+     - route, eco and final
+     - +8.8
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0
+     - 36,192, 5,734.1
+     - :doc:`r13_release_run`
+   * - S21
+     - celaeno_lpm
+     - sign-off
+     - +8.8
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS
+     - :doc:`r13_release_run`
+   * - L9
+     - celaeno_lpm
+     - release
+     - +8.8
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS
+     - :doc:`r13_release_run`

@@ -9,65 +9,48 @@ first-level table in eight `fakeram_256x64` macros, and routes longer than
 match is returned to the pipe's reorder buffer. Tables are loaded through a
 16-bit register ring at 250 MHz.
 
-![Top level, routed (run R13)](runs/celaeno_lpm_route.png)
+![Top level, routed (run R14)](runs/celaeno_lpm_route.png)
 
-The figures below come from one `make signoff RECORD=--record` from a clean
-checkout of commit 1850026 with an empty build folder (runs P13 to R13,
-sign-offs S18 and S19; record `runs/r13_release_run.rst`). On that run the
-partition `lpm_pipe` says SIGNOFF PASS (S18, and release run L7), and the
-top `celaeno_lpm` says SIGNOFF FAIL (S19) on two items, both on the scan
-ports' wires into the partitions:
-
-- setup -7.8 ps at SS in `func` and `bist`, `scan_in[10]` into
-  `u_pipe2/scan_in[2]` (4 of 19,050 endpoints, 17.0 ps in all);
-- slew over the partition pins' 100 ps limit at 3 pins, up to 127.5 ps at
-  `u_pipe2/scan_in[0]`.
-
-The design is therefore **not signed off** and **not closed**, and release
-1.0 is not declared. The partition's timing models now give each input's
-setup and hold as tables over the pin's slew, and flat timing between the
-levels (-7.2 ps) now agrees with the top's own sign-off (-7.8 ps); before
-(S17) the top passed a path that flat timing missed by 23.8 ps. The cause
-of both misses is traced to the top's timing ECO (its slew repair sees no
-wire on the nets it makes, and its route of the whole top keeps no setup
-margin); see `signoff/pending` and the record. The earlier build of S15
-and S17, which passed at both levels, ran from two commits and missed flat
-setup (`runs/r10_closure_run.rst`).
+Both levels say SIGNOFF PASS on one `make signoff RECORD=--record` from a
+clean checkout of commit 25f935f with an empty build folder (flow runs P14,
+T15, C13 and R14, sign-offs S20 and S21; record `runs/r13_release_run.rst`),
+and the project's own checks (`scripts/checks.sh`, run by that `make`) all
+pass on it, flat timing between the levels included. Every figure below
+comes from that run. Its release runs L8 and L9 (`--release`) say SIGNOFF
+PASS at both levels, and `make views` built every view of both levels on
+its build and read each back: **release 1.0 is commit 25f935f** (see
+Release below, with what is still open).
 
 ## Targets and results
 
 Each figure names the run that made it. Flow and sign-off runs are recorded
-in runs/ (runs.rst has the table). All figures are from the run of commit
-1850026 described above: the partition's flow run P13 and sign-off S18,
-the top's flow runs T14, C12 and R13 and sign-off S19, and the project's
-own checks ("checks", `scripts/checks.sh`, run on S18 and S19 by hand,
-since `make signoff` stops at a failed sign-off). "bench", "mutants" and
-"coverage" are those items of S19 and S18. `runs/signoff.csv` holds the
-figures of S18 and S19.
+in runs/ (runs.rst has the table). "checks" are the project's own checks of
+that run; "bench", "mutants" and "coverage" are those items of S21 and S20.
+`runs/signoff.csv` holds the figures of S20 and S21.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Lookup rate, slowest pipe, half deep, one update per 1,000 cycles | at least 0.992 | 0.999 | bench `throughput` |
 | Deep latency without contention | at most 14 cycles | 13 | bench `latency` |
-| Setup, slow corner, 5% OCV, 25 ps uncertainty | no negative slack | partition +5.6 ps; top **-7.8 ps** (`scan_in[10]` into `u_pipe2`, `func` and `bist`); flat **-7.2 ps** between the levels and **-2.1 ps** inside the top | S18, S19, checks |
-| Hold, fast corner | no negative slack | partition +8.3 ps; top +9.6 ps; flat +8.9 ps, every mode | S18, S19, checks |
-| Clock insertion, flat | at most 595 ps | 451.4 ps SS, 298.9 ps FF | checks (`flat_clock`) |
-| Clock skew, flat | at most 100 ps | 91.7 ps SS, 70.4 ps FF | checks (`flat_clock`) |
-| Clock slew | at most 60 ps | partition 50.5 ps, top 42.7 ps at TT | S18, S19 |
-| Partition utilization | 53% | 53.3% routed, without fill | P13 |
-| SLVT share | at most 28% of cells | 1.5% partition, 4.1% top | checks (`layout_figures.py`) |
+| Setup, slow corner, 5% OCV, 25 ps uncertainty | no negative slack | partition +5.6 ps; top +8.8 ps; flat +8.8 ps in `func` and `bist`, +13.8 ps between the levels | S20, S21, checks |
+| Hold, fast corner | no negative slack | partition +8.3 ps; top +6.8 ps; flat +6.8 ps in every mode, +7.7 ps between the levels | S20, S21, checks |
+| Clock insertion, flat | at most 595 ps | 456.6 ps SS, 300.9 ps FF | checks (`flat_clock`) |
+| Clock skew, flat | at most 100 ps | 97.0 ps SS, 72.5 ps FF | checks (`flat_clock`) |
+| Clock slew | at most 60 ps | partition 50.5 ps, top 43.2 ps at TT | S20, S21 |
+| Partition utilization | 53% | 53.3% routed, without fill | P14 |
+| SLVT share | at most 28% of cells | 1.5% partition, 4.4% top | checks (`layout_figures.py`) |
 | Channels | at most 12 um | 10.0 um partition, 10.8 um top | checks (`layout_figures.py`) |
-| Static IR drop, partition at virus power | at most 0.4% | 0.191% (VDD), 0.183% (VSS) | S18 |
-| Static IR drop, top at virus power | at most 2.0% | 0.998% on VDD, 1.028% on VSS | S19 |
+| Static IR drop, partition at virus power | at most 0.4% | 0.191% (VDD), 0.183% (VSS) | S20 |
+| Static IR drop, top at virus power | at most 2.0% | 1.001% on VDD, 1.028% on VSS | S21 |
 | IR sum of both levels at virus power | at most 2.4% (3% at 1.25x) | 1.078% at worst (`u_pipe2`, VSS), 1.347% at 1.25x | checks (`ir_sum.py`) |
-| Electrical | slew and load within the limits | partition met; top **3 pins** over the partition pins' 100 ps slew limit (up to 127.5 ps) | S18, S19 |
-| Routing | M1 to M6 in a partition, M7 at the top | partition 0 violations; top on M2 to M7, 0 violations | S18, S19 |
-| DRC, LVS | clean | both pass at both levels | S18, S19 |
-| Macro power | 2.5 and 8 mW per fakeram, each partition at its own power | met at both levels; 187.6 mW at the top, 24.73 mW per partition | S18, S19, checks (`macro_power.py`) |
+| Electrical | slew and load within the limits | met at both levels, the partition pins' 100 ps slew limit included | S20, S21 |
+| Routing | M1 to M6 in a partition, M7 at the top | partition 0 violations; top on M2 to M7, 0 violations | S20, S21 |
+| DRC, LVS | clean | both pass at both levels | S20, S21 |
+| Macro power | 2.5 and 8 mW per fakeram, each partition at its own power | met at both levels; 187.66 mW at the top, 24.73 mW per partition | S20, S21, checks (`macro_power.py`) |
 | Scan | at most 800 flops a chain, one domain | 27 chains shift on the final netlists, 12,899 flops | checks (`scan_shift.py`) |
 | BIST on the final netlists | all 40 macros | March C- on 32 L1 macros and 8 banks, bench passes | checks (`gatesim_bist.py`) |
-| Cells | about 98,000 placed | 64,672 (4 x 7,195 + 35,892) | P13, R13 |
-| Mutants, coverage | 85% of 30, 70% of 20 control; 90% lines and branches | top 30 of 30, 19 of 20 (mutant 92, `rtl/lpm_bist.sv:74`, survives); partition 30 of 30, 20 of 20; lines 100%, branches 99.68% top and 100% partition | S19, S18 |
+| Cells | about 98,000 placed | 64,972 (4 x 7,195 + 36,192) | P14, R14 |
+| Mutants, coverage | 85% of 30, 70% of 20 control; 90% lines and branches | top 30 of 30, 19 of 20 (mutant 92, `rtl/lpm_bist.sv:74`, survives); partition 30 of 30, 20 of 20; lines 100%, branches 99.68% top and 100% partition | S21, S20 |
 
 Cell counts at first synthesis, with `PIVOTS` = 6 (the largest allowed, and
 the nearest to the planned size): `lpm_pipe` 5,437 cells against 20,000
@@ -78,34 +61,41 @@ added to reach a size.
 
 ## Release
 
-Release 1.0 is **not declared**. On the run of commit 1850026 the
-partition's release run L7 (`signoff run signoff/lpm_pipe.toml --release`)
-says SIGNOFF PASS; the top's release run was not made, since its sign-off
-S19 failed. `make views` built every view of both levels on that build and
-read each back; the top's read-back with the partition's views reads the
-same setup miss (-7.5 ps at `u_pipe2/scan_in[2]`). What keeps
-the release back:
+**Release 1.0 is commit 25f935f.** A `make signoff RECORD=--record` from a
+clean checkout of that commit, with an empty build folder, gave every figure
+above: SIGNOFF PASS for `lpm_pipe` (S20) and `celaeno_lpm` (S21), and every
+own check passed. On the same build the release runs said
 
-- the top misses setup by 7.8 ps at SS in `func` and `bist` at
-  `scan_in[10]` into `u_pipe2/scan_in[2]` and slew at 3 partition pins
-  (`signoff/pending`, rows `celaeno_lpm:slack` and
-  `celaeno_lpm:electrical`), and flat timing misses setup by 7.2 ps between
-  the levels and 2.1 ps inside the top (row `flat_timing`);
-- so no `make signoff` from a clean checkout of one commit has passed at
-  both levels;
-- at the top, control mutant 92 (`rtl/lpm_bist.sv:74`, an engine that
-  reports done while idle) survives; the partition's bench catches it.
-  It is not proved equivalent at the top.
+    SIGNOFF PASS lpm_pipe: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults      (L8)
+    SIGNOFF PASS celaeno_lpm: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults          (L9)
 
-Closed since run S17: the difference between the partition's timing model
-and flat timing at a slow partition pin (46.8 ps in S17, 0.6 ps in S19), by
-setup and hold tables over each input's slew and a 100 ps slew limit on
-each partition input (commits c0b00ad, 1850026).
+and `make views` built every hand-off view of both levels and read each
+back. The clone had no locked limits beside it, so `lock` was not
+applicable there; `signoff run --only lock` in this repository passes at
+both levels on the same limits. The records of the release are in
+`runs/r13_release_run.rst`; the commits after 25f935f change only records
+and documents.
 
-Commit 25f935f gives the top 40% of slew margin in its electrical repair
-before routing and 15 ps of setup margin in its timing ECO, against the
-two misses of S19. No whole run of that commit has ended yet, so no figure
-above comes from it.
+Still open at release 1.0:
+
+- at the top, control mutant 92 (`rtl/lpm_bist.sv:74`, `bist_active_q`
+  stuck at 1 in an idle engine's end-of-run term) survives; the bar (70%)
+  is met with 19 of 20, the partition's bench catches it, and it is not
+  proved equivalent at the top;
+- the timing ECO's slew repair still takes its own new nets as wires of no
+  load, because it repairs on the extracted SPEF; the 40% slew margin before
+  routing keeps it from cutting long wires, but the cause stays;
+- the figures through a macro rest on typical-only fakeram models with 10%
+  of derate, and the IR and power figures on the specification's macro
+  power estimates (`doc/integration.rst`).
+
+The build of runs P13 to R13 (commit 1850026) failed at the top (S19:
+setup -7.8 ps at `scan_in[10]` into `u_pipe2`, slew at 3 partition pins);
+the margins of 25f935f closed both. Closed since run S17: the difference
+between the partition's timing model and flat timing at a slow partition
+pin (46.8 ps in S17, 0.6 ps in S19), by setup and hold tables over each
+input's slew and a 100 ps slew limit on each partition input (commits
+c0b00ad, 1850026).
 
 ## RTL freeze
 
