@@ -17,7 +17,7 @@ TARGETS := $(STAGES) views
 
 include flow/asap7.mk
 
-.PHONY: all ci ci-check model bench early kit FORCE $(LEVELS) \
+.PHONY: all ci ci-check model formal bench early kit FORCE $(LEVELS) \
   $(foreach level,$(LEVELS),$(addprefix $(level)-,$(TARGETS)))
 
 all: $(LEVELS)
@@ -66,6 +66,10 @@ model:
 	python3 model/lpm_model.py
 	python3 model/queue_model.py
 
+# Equivalence proof of a surviving BIST mutant, outside CI
+formal:
+	tests/formal/bist_done_proof.sh
+
 # Testbench on the RTL
 bench: kit
 	signoff run signoff/celaeno_lpm.toml --only lock,design,bench,mutants,coverage -j 6
@@ -83,14 +87,16 @@ ci-check: lpm_pipe-place
 
 ci: bench early ci-check
 
-# Whole sign-off of both levels, then the project's own checks. This takes hours and
-# stays outside CI. RECORD=--record writes both verdicts to runs/signoff.csv. The top's
-# levels check reads the partition's recorded run, so the partition goes first.
+# Whole sign-off of both levels, the supply sensitivity of the signed-off netlists, then
+# the project's own checks. This takes hours and stays outside CI. RECORD=--record writes
+# both verdicts to runs/signoff.csv. The top's levels check reads the partition's recorded
+# run, so the partition goes first.
 .PHONY: signoff checks script-tests
 RECORD ?=
 signoff: celaeno_lpm-route
 	signoff run signoff/lpm_pipe.toml -j 8 $(RECORD)
 	signoff run signoff/celaeno_lpm.toml -j 8 $(RECORD)
+	@$(MAKE) --no-print-directory sensitivity
 	scripts/checks.sh
 
 checks:
@@ -128,6 +134,18 @@ vectors:
 	  echo "# $(VECTOR_COLUMNS)"; sed -n 's/^VECTOR //p' $(VECTORS)/virus.log; } > $(VECTORS)/virus_ports.txt
 	test "$$(grep -vc '^#' $(VECTORS)/virus_ports.txt)" -eq 3000
 	grep "^FIGURE virus" $(VECTORS)/virus.log
+
+# Supply sensitivity
+# The delay ratio of each cell class at 1, 2 and 3% less supply, from ngspice on the kit's
+# transistor models at the median slew and load of the signed-off netlists and parasitics.
+# The committed table in flow/ must match the regenerated one.
+.PHONY: sensitivity
+SENSITIVITY := $(BUILD)/sensitivity
+sensitivity: kit
+	FLAT_LIB_DIR=$(KIT_COPY) FLAT_TOP_DIR=$${FLAT_TOP_DIR:-$(BUILD)/signoff/celaeno_lpm} \
+	  FLAT_PIPE_DIR=$${FLAT_PIPE_DIR:-$(BUILD)/signoff/lpm_pipe} \
+	  $(PYTHON) scripts/supply_sensitivity.py --build $(SENSITIVITY) --liberty $(KIT_LIB_DIR)
+	$(PYTHON) scripts/supply_sensitivity.py --check --build $(SENSITIVITY)
 
 ifdef LEVEL
 include flow/$(LEVEL).mk

@@ -456,6 +456,11 @@ top's grid, so the top gets 2.0% and a partition 0.4%. A project script adds
 the top's worst drop at each partition's pins to that partition's own worst
 drop and holds the sum to 2.4%.
 
+The SS corner's 0.63 V is the lowest supply at the bumps. The static drop
+comes on top of it, so every cell runs below the voltage at which the SS
+Liberty was characterized, by its own local drop on both rails. The timing
+with the drop is covered in "Delay at reduced supply" below.
+
 Macro power for IR is 2.5 mW per ``fakeram_256x64`` and 8 mW per
 ``fakeram7_256x256``, both estimates. These figures replace the fakeram
 Liberty's own power (1.345 pJ per clock edge and 129 uW of leakage, about
@@ -474,6 +479,184 @@ point to rows r and its inverse in each bank, holding complementary bucket
 words. The port address then toggles at least 31 bits each cycle, and every
 bank read inverts its row address, its 256 outputs and its capture
 registers. The bench's ``+test=virus`` run is this workload.
+
+Delay at reduced supply
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The Liberty files are characterized at 0.63 V (SS, 100 C) and 0.77 V (FF,
+0 C), so we derive the slow-down from a static drop ourselves and apply it as
+a delay derate on each instance. ``make sensitivity`` runs
+``scripts/supply_sensitivity.py``, which simulates a few cells of each class
+in ngspice with the kit's BSIM-CMG models and extracted cell netlists, at
+each corner's temperature, at full supply and at 1, 2 and 3% less. Each cell
+runs at the median input slew and output load of its instances in the
+signed-off netlists and parasitics of both levels, which
+``scripts/supply_points.tcl`` reads with OpenSTA. The drop is taken off VDD,
+and the input swings to the dropped rail as it would from a neighbouring cell
+on the same grid, so a drop shared with VSS gives the same figures.
+
+A driver on the dropped supply also slows its output edge, and a derate on
+delay alone would not carry that on to the next cell. The input slew at each
+drop therefore grows with the output transition of the cell's driver: the
+cell itself for buffers, inverters and gates, the clock buffers for the
+clock gate and the flop clocks, and the worst data-path cell for D. This
+adds a tenth to a quarter to the slow-down at SS (``BUFx2`` in RVT: 6.2%
+rather than 4.7% at 3% drop).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 38
+
+   * - Class
+     - Cells
+     - Arcs
+   * - buffer
+     - ``BUFx4``, ``BUFx8``, ``BUFx12`` (LVT), ``BUFx12`` (SLVT), ``BUFx2``
+       (RVT)
+     - A to Y
+   * - inverter
+     - ``INVx2`` (LVT), ``INVx1`` (RVT)
+     - A to Y
+   * - gate
+     - ``NAND2x1`` and ``AOI21x1`` (LVT and RVT), ``ICGx4`` (RVT)
+     - A or A1 to Y, CLK to GCLK
+   * - flop_clk_q
+     - ``DFFHQNx1``, ``SDFHx1`` (LVT)
+     - CLK to QN
+   * - flop_setup
+     - ``DFFHQNx1``, ``SDFHx1`` (LVT)
+     - setup of D, rising and falling
+
+Both output edges are simulated for every arc. The design uses no LVT
+``NAND2x1``, ``AOI21x1`` or ``DFFHQNx1``, so these run at the operating point
+of ``NAND2x1`` and ``AOI21x1`` in RVT and of ``SDFHx1``. Setup is taken at a
+5% clock-to-QN pushout. The table gives the worst ratio of each class, as
+committed in ``flow/supply_sensitivity.csv`` from the signed-off netlists and
+parasitics of both levels. ``make sensitivity`` fails when a regenerated
+table differs from the committed one, and
+``build/sensitivity/sensitivity.csv`` lists every cell, arc and drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Class
+     - 1% drop
+     - 2% drop
+     - 3% drop
+   * - SS
+     - buffer
+     - 1.0197
+     - 1.0405
+     - 1.0621
+   * - SS
+     - inverter
+     - 1.0186
+     - 1.0379
+     - 1.0579
+   * - SS
+     - gate
+     - 1.0295
+     - 1.0601
+     - 1.0920
+   * - SS
+     - flop_clk_q
+     - 1.0159
+     - 1.0323
+     - 1.0494
+   * - SS
+     - flop_setup
+     - 1.0208
+     - 1.0434
+     - 1.0666
+   * - FF
+     - buffer
+     - 1.0155
+     - 1.0303
+     - 1.0470
+   * - FF
+     - inverter
+     - 1.0165
+     - 1.0341
+     - 1.0518
+   * - FF
+     - gate
+     - 1.0325
+     - 1.0663
+     - 1.1017
+   * - FF
+     - flop_clk_q
+     - 1.0120
+     - 1.0247
+     - 1.0378
+   * - FF
+     - flop_setup
+     - 1.0188
+     - 1.0363
+     - 1.0569
+
+RVT cells slow down most and SLVT least (``BUFx12``: 4.2% in LVT and 2.9%
+in SLVT at 3% drop at SS). The gate row is set by the falling output of
+``NAND2x1`` at its routed point, a slow input (107 ps at SS) into a light load
+(0.68 fF). Its delay (15 ps in LVT and 28 ps in RVT at SS) is mostly the time
+the input ramp takes to reach the pull-down's threshold, which falls less
+than the supply, so it grows by 9 to 10% at 3% drop while the rising arcs of
+the gates grow by 4 to 8%.
+The falling-D setup of both flops grows by at most 3.4% and shrinks at some
+corners, because the flop's own clock path slows as much as its data path.
+A setup never counts as shrinking, so the flop_setup row is at least 1, and
+the script fails if any setup arc grows past that row.
+
+The drop check takes the buffer row for buffers, the inverter row for
+inverters, the flop_clk_q row for the delays of flops and the flop_setup row
+for their setup checks, and the gate row for every other cell, the clock
+gates included. It interpolates linearly between the drops. The fakeram
+macros have no transistor view. Their periphery (address decode, word-line
+drivers, sense latches and output drivers) is logic of the same transistors,
+so a macro takes the largest ratio of any class at its drop, which is the
+gate row at both corners. Like the rest of the macro view, this is an
+estimate.
+
+Without drop, the simulated delays land within a few percent of the kit's
+Liberty at the same slew and load, and are mostly slower:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - SS against Liberty
+     - FF against Liberty
+   * - buffer
+     - +4.0 to +7.6% (+1.1 to +2.7 ps)
+     - +1.6 to +5.3% (+0.2 to +1.1 ps)
+   * - inverter
+     - -0.7 to +11.8% (-0.3 to +2.1 ps)
+     - +2.2 to +8.8% (+0.5 to +0.7 ps)
+   * - gate
+     - +2.0 to +25.6% (+0.5 to +3.5 ps)
+     - +1.3 to +22.7% (+0.2 to +1.3 ps)
+   * - flop_clk_q
+     - +6.4 to +8.6% (+4.3 to +5.8 ps)
+     - +3.8 to +5.6% (+1.3 to +1.9 ps)
+   * - flop_setup, rising D
+     - +0.8 and +0.9 ps
+     - +0.3 and +0.4 ps
+   * - flop_setup, falling D
+     - -2.0 and +4.3 ps
+     - -1.1 and +2.3 ps
+
+The kit's OSDI module is BSIM-CMG 111.0, while its model cards are written
+for version 107, and ngspice ignores four of their parameters (``version``,
+``capmod``, ``coremod`` and ``nseg``). We take that model difference as the
+cause of the offset and assume that it scales the delay alike at every drop,
+so that it cancels in the ratios. The largest gaps in percent are the
+falling outputs of ``NAND2x1`` and ``AOI21x1``, whose short delays at a slow
+input hang on the switching threshold. The falling-D setup has no sharp
+edge in its clock-to-QN pushout, so the kit's figure and ours differ by a
+few ps whatever criterion is chosen. The simulations use Gear integration
+from power-up, because the operating point of the extracted netlists does
+not always converge. A run that stalls is repeated with a shorter step or
+the trapezoidal rule, and the three agree within 0.01 ps.
 
 Timing targets
 --------------
