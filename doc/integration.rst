@@ -76,6 +76,16 @@ exactly the supply, so the chip's grid and package must deliver each bump at
 the nominal supply with their own drop budgeted separately. The virus power
 and the drops measured so far are in the figures table.
 
+The timing corners are set at the bumps. At the slow corner the chip must
+hold every bump at 0.63 V or more (0.77 V or less at the fast corner), and
+the block's own static drop comes on top of that at each cell. We sign off
+setup and hold with that drop applied as well: each instance's drop at 1.25
+times the virus power, both rails and both levels added, becomes a delay
+derate on top of the 5% on-chip variation. So the chip must allow for up to
+3% of static drop inside the block below the 0.63 V that it delivers, and
+no more of its own drop may reach the bumps. The figures with and without
+the drop are in the table below.
+
 Clocks
 ------
 

@@ -9,6 +9,7 @@ top=build/signoff/celaeno_lpm
 pipe=build/signoff/lpm_pipe
 openroad="openroad -no_init -no_splash -exit -threads 4 -python"
 export FLAT_TOP_DIR=$top FLAT_PIPE_DIR=$pipe
+drop="FLAT_DROP_SCALE=1.25 FLAT_DROP_MAP=$out/drop_map.csv"
 
 declare -A commands=(
   [macro_power]="python3 scripts/macro_power.py $top $pipe"
@@ -21,9 +22,12 @@ declare -A commands=(
   [bist_active_paths]="scripts/flat_sta.sh bist_paths"
   [scan_shift]="python3 scripts/scan_shift.py"
   [gatesim_bist]="python3 scripts/gatesim_bist.py"
+  [drop_map]="$openroad scripts/drop_map.py $top $pipe build/celaeno_lpm/6_final.odb build/lpm_pipe/6_final.odb $out/drop_map.csv"
+  [drop_timing]="env $drop FLAT_OUT=build/checks_drop scripts/flat_sta.sh flat_timing"
+  [drop_clock]="env $drop FLAT_OUT=build/checks_drop scripts/flat_sta.sh flat_clock"
 )
 order=(macro_power ir_drop_sum virus_activity layout_pipe layout_top flat_timing flat_clock
-       bist_active_paths scan_shift gatesim_bist)
+       bist_active_paths scan_shift gatesim_bist drop_map drop_timing drop_clock)
 [ $# -gt 0 ] && order=("$@")
 
 status=0

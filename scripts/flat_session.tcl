@@ -241,3 +241,8 @@ figure "session_${mode}_$corner $design [llength $instances] instances, [llength
 foreach level $estimated {
   figure "parasitics_${mode}_$corner $level none (estimate)"
 }
+
+# Static IR drop, when asked for
+if {[setting FLAT_DROP_SCALE none] ne "none"} {
+  source [file join [file dirname [info script]] drop_derate.tcl]
+}

@@ -51,6 +51,12 @@ if {[catch {
         -format full_clock_expanded -fields {slew cap fanout} -digits 1
     }
 
+    if {[info procs drop_path_listing] ne ""} {
+      set worst_ends [lsort -real -index 0 [lmap end [find_timing_paths -path_delay $side -group_path_count 10 \
+        -endpoint_path_count 1] {list [get_property $end slack] $end}]]
+      drop_path_listing [lmap row [lrange $worst_ends 0 9] {lindex $row 1}] $out_dir/${name}_drop_paths.txt
+    }
+
     figure [format "%s_wns_ps %.1f" $key [ps $worst]]
     figure [format "%s_tns_ps %.1f" $key [ps $total]]
     figure [format "%s_failing_endpoints %d of %d" $key $failing [llength $listing]]
