@@ -129,7 +129,11 @@ IMAGE_PLACE_WIDTH := 1400
 # Repair after the tree and at global route
 # The partitions' own hold margin is thin, and flat timing reads hold inside a block a few
 # ps worse than its view does, so the top keeps the partition's margins.
-export SETUP_MARGIN_PS := 15
+# Setup keeps 45 ps, and the timing ECO 40, for the static drop. At 1.25 times the virus
+# power the top's cells see about 1.5% less supply, which slows a spine path of 770 ps by
+# about 33 ps (run D1: -24.7 ps with the drop, +8.8 ps without).
+export SETUP_MARGIN_PS := 45
+export ECO_SETUP_MARGIN_PS := 40
 export HOLD_MARGIN_PS := 5
 export ROUTE_HOLD_MARGIN_PS := 8
 

@@ -70,12 +70,12 @@ proc eco_mend_hold {} {
 # Setup margin
 # The route of the whole top after the ECO moves setup too: in run R13 the ECO found no
 # setup miss on the extracted routes (+0.5 ps), and the new route put scan_in[10] into
-# u_pipe2/scan_in[2] at -7.5 ps. The top's ECO keeps 15 ps of setup.
+# u_pipe2/scan_in[2] at -7.5 ps. The top's ECO keeps ECO_SETUP_MARGIN_PS of setup.
 rename repair_timing repair_timing_stage
 proc repair_timing {args} {
   set index [lsearch $args -setup_margin]
   if {$index >= 0} {
-    lset args [expr {$index + 1}] 15
+    lset args [expr {$index + 1}] $::env(ECO_SETUP_MARGIN_PS)
   }
   repair_timing_stage {*}$args
   if {"-hold" in $args} {
