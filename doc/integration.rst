@@ -84,7 +84,8 @@ times the virus power, both rails and both levels added, becomes a delay
 derate on top of the 5% on-chip variation. So the chip must allow for up to
 3% of static drop inside the block below the 0.63 V that it delivers, and
 no more of its own drop may reach the bumps. The figures with and without
-the drop are in the table below.
+the drop are in the table below. With the drop the block misses setup at
+the slow corner (run D1), so it is not yet signed off under the drop.
 
 Clocks
 ------
@@ -500,6 +501,18 @@ Figures
    * - worst setup and hold slack, partition
      - +5.6 ps SS, +8.3 ps FF
      - S20
+   * - static drop at each cell, both rails and both levels, at 1.25 times
+       the virus power
+     - median 1.47% at the top's cells and 2.13 to 2.25% in the partitions,
+       2.66% at worst (``u_pipe2``)
+     - D1
+   * - flat setup and hold with that drop
+     - setup -24.7 ps SS (216 top endpoints), +152.4 ps FF; hold +22.7 ps
+       SS, +6.8 ps FF; setup between the levels +3.7 ps SS. Not met
+     - D1
+   * - ``core_clk`` flat insertion and skew with that drop
+     - 470.2 ps and 98.3 ps SS, 307.8 ps and 73.5 ps FF
+     - D1
    * - scan flops on chains
      - 12,899
      - S12

@@ -883,3 +883,53 @@ cells without macros. Each run has a record beside this table.
      - 0
      - SIGNOFF PASS
      - :doc:`r13_release_run`
+   * - P15
+     - lpm_pipe
+     - synthesis to final (rebuild of 25f935f)
+     - +5.6
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 7,195
+     - :doc:`d1_drop_timing`
+   * - R15
+     - celaeno_lpm
+     - synthesis to final (rebuild of 25f935f)
+     - +8.8
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0
+     - 36,192, 5,734.1
+     - :doc:`d1_drop_timing`
+   * - S22
+     - lpm_pipe
+     - sign-off
+     - +5.6
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS
+     - :doc:`d1_drop_timing`
+   * - S23
+     - celaeno_lpm
+     - sign-off, timing, power and IR only
+     - +8.8
+     - 0
+     - +6.8 (FF)
+     - 
+     - 
+     - SIGNOFF PARTIAL
+     - :doc:`d1_drop_timing`
+   * - D1
+     - both
+     - flat timing under 1.25 times the virus drop
+     - -24.7
+     - -1,862.8
+     - +6.8 (FF)
+     - 
+     - 
+     - drop_timing FAIL
+     - :doc:`d1_drop_timing`

@@ -1,0 +1,155 @@
+Runs P15 to R15, S22, S23 and D1: timing under the static drop
+===============================================================
+
+The build
+---------
+
+We rebuilt the release from a clean clone of commit ad056e0 (its flow is that
+of 25f935f) beside the locked limits, with an empty build folder, by
+``make signoff``. The partition (P15) and the top (T16, C14, R15) came out
+as in P14 and R14: 7,195 and 36,192 placed cells, 5,734.1 um2 at the top,
+and the same slack. The make was stopped once the top's final stage had
+written its database, and the sign-offs were run by hand to save time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Run
+     - What
+     - Result
+   * - S22
+     - ``signoff run signoff/lpm_pipe.toml -j 6``, every check
+     - SIGNOFF PASS, 29 passed, ``lock`` included; setup +5.6 ps, hold
+       +8.3 ps, 24.73 mW
+   * - S23
+     - ``signoff run signoff/celaeno_lpm.toml --only timing,power,ir``
+     - SIGNOFF PARTIAL, 10 passed; setup +8.8 ps, hold +6.8 ps,
+       187.66 mW, IR 1.028%. The other checks were not run on this build,
+       so S21 stands for them
+   * - D1
+     - ``scripts/checks.sh drop_map drop_timing drop_clock`` on S22 and S23,
+       and ``flat_timing``, ``flat_clock`` and ``ir_drop_sum`` without the
+       drop
+     - drop_map PASS, drop_timing FAIL, drop_clock PASS; the checks
+       without the drop pass with the figures of R14
+
+The supply sensitivity in ``flow/supply_sensitivity.csv`` comes from the
+netlists and parasitics of S22 and S23 (``make sensitivity``, about 6
+minutes).
+
+The drop
+--------
+
+``scripts/drop_map.py`` gives each of the 65,012 instances its VDD drop
+plus its VSS rise from the voltage maps of S22 and S23. A partition cell
+adds the top's worst point at its copy's pins. At 1.25 times the virus
+power:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Cells
+     - Median
+     - Worst
+   * - top, all 36,200
+     - 1.47%
+     - 2.23%
+   * - top clock cells in the northeast quarter (186)
+     - 1.47%
+     - 2.17%
+   * - top clock cells elsewhere (825)
+     - 1.67%
+     - 2.23%
+   * - ``u_pipe0`` to ``u_pipe3``
+     - 2.13 to 2.25%
+     - 2.66% (``u_pipe2``)
+
+The tree's buffers at the northeast corner see no more drop than the rest of
+the tree. Most of the drop is the spreading from the bumps on M8 and M9, and
+it is nearly even over the die.
+
+Timing with and without the drop
+--------------------------------
+
+Flat timing over both levels, every mode, derates from the committed
+sensitivity table on top of the 5% OCV (10% on the fakeram views):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - Without drop
+     - With drop
+   * - setup, SS, func and bist
+     - +8.8 ps
+     - -24.7 ps (216 of 31,308 endpoints)
+   * - setup, SS, between the levels
+     - +13.8 ps
+     - +3.7 ps
+   * - setup, SS, inside the partitions
+     - +97.8 ps
+     - +56.7 ps
+   * - setup, SS, shift
+     - +486.8 ps
+     - +480.4 ps
+   * - setup, FF
+     - +155.7 ps
+     - +152.4 ps
+   * - hold, SS
+     - +23.3 ps
+     - +22.7 ps
+   * - hold, FF, every mode
+     - +6.8 ps
+     - +6.8 ps
+   * - ``core_clk`` insertion, SS and FF
+     - 456.6 and 300.9 ps
+     - 470.2 and 307.8 ps
+   * - ``core_clk`` skew, SS and FF
+     - 97.0 and 72.5 ps
+     - 98.3 and 73.5 ps
+
+Every failing endpoint is inside the top, on the spine's paths from the
+pipe FIFOs' read selects and the banks' captured suffixes into the bank
+ports and ``bank_hop``. The worst, with each cell's drop at 1.25 times and
+its delay ratio (from ``build/checks_drop/flat_timing/func_SS/setup_drop_paths.txt``)::
+
+    slack -24.7 ps  u_spine.g_pipe[3].u_fifo.read_select[4]_reg/QN -> u_spine.g_bank[3].u_bank.port_addr[0]_reg/D
+         526.4    0.0  drop 1.718%  ratio 1.0277  u_spine.g_pipe[3].u_fifo.read_select[4]_reg/QN (SDFHx1_ASAP7_75t_L)
+         591.9   39.9  drop 1.798%  ratio 1.0363  place9934/Y (BUFx6f_ASAP7_75t_SL)
+         672.5   71.4  drop 1.841%  ratio 1.0552  _22295_/Y (OA222x2_ASAP7_75t_R)
+         785.5   60.0  drop 1.926%  ratio 1.0578  _22311_/Y (AND2x2_ASAP7_75t_R)
+         996.3   70.1  drop 1.700%  ratio 1.0509  _24130_/Y (OA211x2_ASAP7_75t_R)
+        1115.9   53.4  drop 1.394%  ratio 1.0415  _29365_/Y (OR3x1_ASAP7_75t_R)
+        1223.9   27.8  drop 1.408%  ratio 1.042   _29391_/Y (AO21x1_ASAP7_75t_R)
+
+The path has 17 cells and 767 ps from the launch clock to D, and its launch
+clock arrives 71 ps after the capture clock. Without the drop it has
++10.4 ps. The drop slows its gates by 4 to 6%, about 35 ps in all, while
+the capture clock's own slow-down gives back only a few ps. The top's own
+repair kept 15 ps of setup margin, and any spine path under about 30 ps of
+slack fails with the drop.
+
+Cause and next step
+-------------------
+
+The top closes setup with too little margin for a drop that every top cell
+shares. The drop itself is within its limits (1.347% per rail at 1.25 times,
+against 3%), and the clock tree is not the cause. The first fix is repair
+margin where the paths say so: commit daeb527 raises the top's setup margin
+in placement, tree and global-route repair from 15 to 45 ps, and the timing
+ECO's from 15 to 40 ps. Its build (T17 onwards) reuses the partition of
+P15 and rebuilds the top from synthesis, because the settings file enters
+every stage's hash. It ran from a clone whose settings file differed from
+daeb527 only in a comment. Its placement gave +20.9 ps of setup at SS
+against +15.6 ps in T16. Its result is not yet known. If the margin does not close the
+drop, the next attempt is wider M8 and M9 straps (1.6 um now, a fifth of
+each layer), which would lower the spreading drop at every cell.
+
+Not run
+-------
+
+The top's sign-off on this build covered timing, power and IR only. No
+release run was made of it, and ``make views`` was not run.

@@ -21,6 +21,14 @@ PASS at both levels, and `make views` built every view of both levels on
 its build and read each back: **release 1.0 is commit 25f935f** (see
 Release below, with what is still open).
 
+Release 1.1 is not declared. Its new target, setup and hold with each
+cell's static drop at 1.25 times the virus power, misses on the release 1.0
+layout (run D1: -24.7 ps of setup at the slow corner), so the design is not
+signed off under the drop. Commit daeb527 gives the top's repair 45 ps of
+setup margin for it, and no run of that commit has finished yet. The D1
+figures come from a rebuild of 25f935f's flow at commit ad056e0 that gave
+the same layout (runs P15 to R15, S22, S23, record `runs/d1_drop_timing.rst`).
+
 ## Targets and results
 
 Each figure names the run that made it. Flow and sign-off runs are recorded
@@ -34,6 +42,7 @@ that run; "bench", "mutants" and "coverage" are those items of S21 and S20.
 | Deep latency without contention | at most 14 cycles | 13 | bench `latency` |
 | Setup, slow corner, 5% OCV, 25 ps uncertainty | no negative slack | partition +5.6 ps; top +8.8 ps; flat +8.8 ps in `func` and `bist`, +13.8 ps between the levels | S20, S21, checks |
 | Hold, fast corner | no negative slack | partition +8.3 ps; top +6.8 ps; flat +6.8 ps in every mode, +7.7 ps between the levels | S20, S21, checks |
+| Setup and hold with the static drop at 1.25x virus power, flat | no negative slack, insertion at most 595 ps, skew at most 100 ps | **not met**: setup -24.7 ps SS in `func` and `bist` (216 top endpoints), +3.7 ps between the levels; hold +22.7 ps SS, +6.8 ps FF; insertion 470.2 ps SS, 307.8 ps FF; skew 98.3 ps SS, 73.5 ps FF | D1 (`drop_timing`, `drop_clock`) |
 | Clock insertion, flat | at most 595 ps | 456.6 ps SS, 300.9 ps FF | checks (`flat_clock`) |
 | Clock skew, flat | at most 100 ps | 97.0 ps SS, 72.5 ps FF | checks (`flat_clock`) |
 | Clock slew | at most 60 ps | partition 50.5 ps, top 43.2 ps at TT | S20, S21 |
@@ -50,7 +59,7 @@ that run; "bench", "mutants" and "coverage" are those items of S21 and S20.
 | Scan | at most 800 flops a chain, one domain | 27 chains shift on the final netlists, 12,899 flops | checks (`scan_shift.py`) |
 | BIST on the final netlists | all 40 macros | March C- on 32 L1 macros and 8 banks, bench passes | checks (`gatesim_bist.py`) |
 | Cells | about 98,000 placed | 64,972 (4 x 7,195 + 36,192) | P14, R14 |
-| Mutants, coverage | 85% of 30, 70% of 20 control; 90% lines and branches | top 30 of 30, 19 of 20 (mutant 92, `rtl/lpm_bist.sv:74`, survives); partition 30 of 30, 20 of 20; lines 100%, branches 99.68% top and 100% partition | S21, S20 |
+| Mutants, coverage | 85% of 30, 70% of 20 control; 90% lines and branches | top 30 of 30, 19 of 20 (mutant 92, `rtl/lpm_bist.sv:74` in `u_pipe3`'s engine, survives and is proved to change no top-level port, `make formal`); partition 30 of 30, 20 of 20; lines 100%, branches 99.68% top and 100% partition | S21, S20, `tests/formal` |
 
 Cell counts at first synthesis, with `PIVOTS` = 6 (the largest allowed, and
 the nearest to the planned size): `lpm_pipe` 5,437 cells against 20,000
@@ -78,10 +87,18 @@ and documents.
 
 Still open at release 1.0:
 
-- at the top, control mutant 92 (`rtl/lpm_bist.sv:74`, `bist_active_q`
-  stuck at 1 in an idle engine's end-of-run term) survives; the bar (70%)
-  is met with 19 of 20, the partition's bench catches it, and it is not
-  proved equivalent at the top;
+- at the top, control mutant 92 (`rtl/lpm_bist.sv:74` in `u_pipe3`'s
+  engine, `bist_active_q` stuck at 1 in an idle engine's end-of-run term)
+  survives the bench; the bar (70%) is met with 19 of 20. Since release 1.0
+  a k-induction proof (`make formal`, `tests/formal/README.rst`) shows that
+  it changes no top-level port while reset lasts two cycles or more and the
+  flops start at zero, so no test that keeps to the interface can kill it.
+  A core reset of one cycle, outside the interface, can leave the partition
+  engines running with the sequencer idle, and a later BIST result can then
+  show that stray run's failure;
+- setup with the static drop at 1.25 times the virus power misses by
+  24.7 ps (run D1, `signoff/pending`); hold, insertion and skew meet their
+  targets with the drop;
 - the timing ECO's slew repair still takes its own new nets as wires of no
   load, because it repairs on the extracted SPEF; the 40% slew margin before
   routing keeps it from cutting long wires, but the cause stays;
@@ -131,6 +148,8 @@ Other targets:
 | `make checks` | the project's own checks on the sign-off runs (`scripts/checks.sh`) |
 | `make script-tests` | each own check on a bad input, which it must reject |
 | `make model` | the Murphi and Python models |
+| `make sensitivity` | the delay ratio of each cell class at 1, 2 and 3% less supply, from ngspice on the kit's transistor models at the signed-off netlists' slews and loads; fails when `flow/supply_sensitivity.csv` differs |
+| `make formal` | the proof that control mutant 92 changes no top-level port |
 | `bash tests/x_check.sh` | the four-state reset check in Icarus |
 
 Every stage writes under `build/` and reruns only when the content of its
@@ -138,14 +157,18 @@ inputs changed.
 
 Tools: the machine's `signoff` command (the project's sign-off), Yosys with
 `read_slang`, OpenROAD and OpenSTA (`sta`), Verilator, Icarus Verilog,
-KLayout, Python 3, and `rumur` from Debian for `make model`. The ASAP7
+KLayout, Python 3, ngspice with the kit's OSDI model for `make sensitivity`,
+SymbiYosys with Yices for `make formal`, and `rumur` from Debian for
+`make model`. The ASAP7
 platform of OpenROAD-flow-scripts is used where it lies (`$FLOW_HOME`).
 
 ## Own checks
 
 `signoff` does not judge flat timing across the levels or a few targets of
 the specification, so the project holds them with its own scripts, each of
-which was seen to reject a bad input (run K1).
+which was seen to reject a bad input (run K1; the drop checks in
+`tests/scripts/drop_timing.sh` and `tests/scripts/supply_sensitivity.sh`,
+run on the D1 build).
 
 | Check | Script | Target |
 |---|---|---|
@@ -158,6 +181,8 @@ which was seen to reject a bad input (run K1).
 | Layout figures | `scripts/layout_figures.py` | partition utilization 53%, SLVT at most 28%, channels at most 12 um |
 | Scan shift | `scripts/scan_shift.py` | every chain of the final netlists shifts, at most 800 flops a chain |
 | Gate-level BIST | `scripts/gatesim_bist.py` | the bench's BIST run on the final netlists, all 40 macros |
+| Drop map | `scripts/drop_map.py` | every instance of both levels has a VDD drop and a VSS rise in the sign-off runs' voltage maps |
+| Timing under drop | `scripts/flat_sta.sh flat_timing` and `flat_clock` with `FLAT_DROP_SCALE=1.25` | flat timing and clock with each instance's drop at 1.25 times the virus power as a delay derate (`scripts/drop_derate.tcl`) |
 
 ## Repository
 
