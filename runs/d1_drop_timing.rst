@@ -144,9 +144,40 @@ ECO's from 15 to 40 ps. Its build (T17 onwards) reuses the partition of
 P15 and rebuilds the top from synthesis, because the settings file enters
 every stage's hash. It ran from a clone whose settings file differed from
 daeb527 only in a comment. Its placement gave +20.9 ps of setup at SS
-against +15.6 ps in T16. Its result is not yet known. If the margin does not close the
-drop, the next attempt is wider M8 and M9 straps (1.6 um now, a fifth of
-each layer), which would lower the spreading drop at every cell.
+against +15.6 ps in T16. Its result is not yet known.
+
+The next attempt is wider M8 and M9 straps (1.6 um now, a fifth of each
+layer), which lowers the spreading drop at every cell. To size it, the M8
+and M9 straps of R15's routed database were widened about their centres in
+a copy, and the VDD analysis script that S23 wrote was run again on it. No
+via was added, and VSS was not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - M8 and M9 straps
+     - Median VDD drop, top
+     - Worst VDD drop, top
+     - At ``u_pipe2``'s pins
+   * - 1.6 um (S23)
+     - 3.07 mV
+     - 7.01 mV
+     - 6.02 mV
+   * - 2.4 um
+     - 2.27 mV
+     - 5.76 mV
+     - 4.97 mV
+   * - 3.0 um
+     - 1.91 mV
+     - 5.19 mV
+     - 4.49 mV
+
+At 3.0 um the top's cells would see about a third less drop, worth some
+12 ps on the worst path. ``flow/celaeno_lpm/bumps.tcl`` requires each pad
+to cover two whole straps of its net, which the present strap offset allows
+up to 2.4 um. A wider strap needs the pattern shifted under the pads and the
+feed points in ``signoff/celaeno_lpm.toml`` regenerated.
 
 Not run
 -------
