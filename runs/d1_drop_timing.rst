@@ -1,5 +1,5 @@
-Runs P15 to R15, S22, S23 and D1: timing under the static drop
-===============================================================
+Runs P15 to R16, S22 to S24, D1 and D2: timing under the static drop
+=====================================================================
 
 The build
 ---------
@@ -144,7 +144,54 @@ ECO's from 15 to 40 ps. Its build (T17 onwards) reuses the partition of
 P15 and rebuilds the top from synthesis, because the settings file enters
 every stage's hash. It ran from a clone whose settings file differed from
 daeb527 only in a comment. Its placement gave +20.9 ps of setup at SS
-against +15.6 ps in T16. Its result is not yet known.
+against +15.6 ps in T16.
+
+Attempt 1: repair margin (T17, C15, R16, S24, D2)
+-------------------------------------------------
+
+The build of the margin ran to its final stage (R16: 36,473 cells,
+5,764.2 um2, SLVT 4.8%). The top's sign-off S24 (``--only
+timing,power,ir``, on S22's partition) fails on one path, and D2 ran the
+drop checks on S22 and S24.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure, SS
+     - D1 (15 ps margin)
+     - D2 (45 ps margin)
+   * - top sign-off setup, no drop
+     - +8.8 ps (S23)
+     - -1.3 ps (S24), ``scan_in[10]`` to ``u_pipe2/scan_in[2]``
+   * - flat setup inside the top, no drop
+     - +8.8 ps
+     - +38.4 ps
+   * - flat setup inside the top, with the drop
+     - -24.7 ps (216 endpoints)
+     - +4.9 ps
+   * - flat setup between the levels, no drop
+     - +13.8 ps
+     - -5.8 ps (1 endpoint)
+   * - flat setup between the levels, with the drop
+     - +3.7 ps
+     - -18.1 ps (2 endpoints, 25.5 ps in all)
+   * - hold, FF, with the drop
+     - +6.8 ps
+     - +8.1 ps
+   * - power, IR
+     - 187.66 mW, 1.028%
+     - 187.77 mW, IR check passes
+
+The margin closed the spine with the drop (+4.9 ps). The miss moved to the
+scan input ``scan_in[10]``, whose long wire into ``u_pipe2/scan_in[2]`` is
+the path of S19. The top's repair could not give it 40 ps (its ECO ended at
++7.1 ps there against the 40 ps margin), the hold buffers after it took the
+rest, and it misses even without the drop. The drop costs it another 12 ps.
+That path needs its own fix, a repeater of its own or an earlier driver for
+the south scan inputs into ``u_pipe2``, ahead of any further margin.
+``drop_clock`` was not reached before the session's end, and S24's other
+checks were not run.
 
 The next attempt is wider M8 and M9 straps (1.6 um now, a fifth of each
 layer), which lowers the spreading drop at every cell. To size it, the M8
@@ -173,7 +220,7 @@ via was added, and VSS was not run.
      - 5.19 mV
      - 4.49 mV
 
-At 3.0 um the top's cells would see about a third less drop, worth some
+With 3.0 um straps the top's cells would see about a third less drop, worth some
 12 ps on the worst path. ``flow/celaeno_lpm/bumps.tcl`` requires each pad
 to cover two whole straps of its net, which the present strap offset allows
 up to 2.4 um. A wider strap needs the pattern shifted under the pads and the

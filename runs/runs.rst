@@ -933,3 +933,33 @@ cells without macros. Each run has a record beside this table.
      - 
      - drop_timing FAIL
      - :doc:`d1_drop_timing`
+   * - R16
+     - celaeno_lpm
+     - synthesis to final, 45 ps setup margin (daeb527)
+     - +1.1
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 36,473, 5,764.2
+     - :doc:`d1_drop_timing`
+   * - S24
+     - celaeno_lpm
+     - sign-off, timing, power and IR only
+     - -1.3
+     - -1.3
+     - +8.6 (FF)
+     - 
+     - 
+     - SIGNOFF FAIL (slack)
+     - :doc:`d1_drop_timing`
+   * - D2
+     - both
+     - flat timing under 1.25 times the virus drop
+     - -18.1
+     - -25.5
+     - +8.1 (FF)
+     - 
+     - 
+     - drop_timing FAIL
+     - :doc:`d1_drop_timing`

@@ -24,10 +24,15 @@ Release below, with what is still open).
 Release 1.1 is not declared. Its new target, setup and hold with each
 cell's static drop at 1.25 times the virus power, misses on the release 1.0
 layout (run D1: -24.7 ps of setup at the slow corner), so the design is not
-signed off under the drop. Commit daeb527 gives the top's repair 45 ps of
-setup margin for it, and no run of that commit has finished yet. The D1
-figures come from a rebuild of 25f935f's flow at commit ad056e0 that gave
-the same layout (runs P15 to R15, S22, S23, record `runs/d1_drop_timing.rst`).
+signed off under the drop. The D1 figures come from a rebuild of 25f935f's
+flow at commit ad056e0 that gave the same layout (runs P15 to R15, S22, S23,
+record `runs/d1_drop_timing.rst`). Commit daeb527 gives the top's repair
+45 ps of setup margin for the drop: its build (R16, S24, D2) closes the
+spine with the drop (+4.9 ps) but misses setup at the scan input
+`scan_in[10]` into `u_pipe2`, by 1.3 ps in the top's sign-off and 18.1 ps
+flat with the drop. **The flow at the head of main (daeb527) therefore does
+not pass sign-off**; release 1.0 (25f935f) remains the last signed-off
+build.
 
 ## Targets and results
 
@@ -96,9 +101,11 @@ Still open at release 1.0:
   A core reset of one cycle, outside the interface, can leave the partition
   engines running with the sequencer idle, and a later BIST result can then
   show that stray run's failure;
-- setup with the static drop at 1.25 times the virus power misses by
-  24.7 ps (run D1, `signoff/pending`); hold, insertion and skew meet their
-  targets with the drop;
+- setup with the static drop at 1.25 times the virus power misses: by
+  24.7 ps on release 1.0's layout (D1), and by 18.1 ps at `scan_in[10]`
+  into `u_pipe2` with the 45 ps margin of daeb527 (D2), whose top also
+  misses its own sign-off by 1.3 ps there (S24, `signoff/pending`); hold,
+  insertion and skew meet their targets with the drop;
 - the timing ECO's slew repair still takes its own new nets as wires of no
   load, because it repairs on the extracted SPEF; the 40% slew margin before
   routing keeps it from cutting long wires, but the cause stays;
