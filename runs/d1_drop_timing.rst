@@ -179,6 +179,9 @@ drop checks on S22 and S24.
    * - hold, FF, with the drop
      - +6.8 ps
      - +8.1 ps
+   * - ``core_clk`` insertion and skew with the drop
+     - 470.2 ps, 98.3 ps
+     - 477.2 ps, **105.1 ps** (latest ``u_pipe3``, earliest ``u_pipe0``)
    * - power, IR
      - 187.66 mW, 1.028%
      - 187.77 mW, IR check passes
@@ -190,8 +193,11 @@ the path of S19. The top's repair could not give it 40 ps (its ECO ended at
 rest, and it misses even without the drop. The drop costs it another 12 ps.
 That path needs its own fix, a repeater of its own or an earlier driver for
 the south scan inputs into ``u_pipe2``, ahead of any further margin.
-``drop_clock`` was not reached before the session's end, and S24's other
-checks were not run.
+The rebuilt tree also spreads further. Its flat skew at SS is 102.4 ps
+without the drop (``flat_clock`` fails, insertion 462.3 ps) and 105.1 ps
+with it (``drop_clock`` fails; FF 83.9 and 85.1 ps), against 100 ps,
+from ``u_pipe0``'s registers at 372.2 ps to ``u_pipe3``'s at 477.2 ps.
+S24's other checks were not run.
 
 The next attempt is wider M8 and M9 straps (1.6 um now, a fifth of each
 layer), which lowers the spreading drop at every cell. To size it, the M8

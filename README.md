@@ -30,7 +30,8 @@ record `runs/d1_drop_timing.rst`). Commit daeb527 gives the top's repair
 45 ps of setup margin for the drop: its build (R16, S24, D2) closes the
 spine with the drop (+4.9 ps) but misses setup at the scan input
 `scan_in[10]` into `u_pipe2`, by 1.3 ps in the top's sign-off and 18.1 ps
-flat with the drop. **The flow at the head of main (daeb527) therefore does
+flat with the drop, and its flat skew is 102.4 ps without the drop and
+105.1 ps with it, against 100 ps. **The flow at the head of main (daeb527) therefore does
 not pass sign-off**; release 1.0 (25f935f) remains the last signed-off
 build.
 
