@@ -8,10 +8,11 @@ chip team needs to place, power, clock, time and test the block. The ports and
 their behaviour are in :doc:`interface`, and the reasons behind the sizes are
 in :doc:`specification`.
 
-Both levels pass sign-off (runs S20 and S21) on one ``make signoff`` from a
-clean checkout of commit 25f935f, which is release 1.0, and the project's
-flat timing across the levels passes (+13.8 ps of setup at SS and +7.7 ps
-of hold at FF between the levels). Every figure below names the run that
+Both levels pass sign-off (runs S30 and S31) on one ``make signoff`` from a
+clean checkout of commit 0eb7a2b, which is release 1.1, and the project's
+flat timing across the levels passes (+9.2 ps of setup at SS and +2.7 ps
+of hold at FF between the levels), with each cell's static drop at 1.25
+times the virus power too (+0.2 ps of setup, run D6). Every figure below names the run that
 produced it, and the figures are kept in one table at the end of this page,
 so they can be updated in one place as new runs land.
 
@@ -85,11 +86,8 @@ derate on top of the 5% on-chip variation. So the chip must allow for up to
 3% of static drop inside the block below the 0.63 V that it delivers, and
 no more of its own drop may reach the bumps. The figures with and without
 the drop are in the table below. Release 1.0 misses setup with the drop at
-the slow corner (run D1). The flow of commit 57cf528 meets every timing
-target with the drop, by 0.2 ps of setup at one scan input (run D5), and its
-build passes both sign-offs (S25, S29); it is not yet a release, since no
-``make signoff`` of it from a clean checkout and no release runs have been
-made.
+the slow corner (run D1). Release 1.1 meets every timing target with the
+drop, by 0.2 ps of setup at one scan input (run D6).
 
 Clocks
 ------
@@ -408,7 +406,17 @@ read-back, with the partition's views, reads setup -7.5 ps at
 and hold +9.6 ps at FF. So were those of release 1.0, runs P14 and R14
 (commit 25f935f): the top's read-back, with the partition's views, reads
 setup +8.8 ps at SS and hold +6.8 ps at FF in ``func`` and ``bist``, the
-figures of sign-off S21.
+figures of sign-off S21. So were those of release 1.1, runs P17 and R20 (commit
+0eb7a2b): the partition's read-back gives the figures of sign-off S30, and
+the top's gives hold +1.8 ps at FF as in S31, but setup -19.0 ps at SS at
+``scan_out[9]`` in ``func`` and ``bist``, where S31 reads +1.2 ps and flat
+timing +17.2 ps. The read-back derates the partition model's arc from
+``core_clk`` to ``scan_out[1]`` (305.9 ps at an effective load of 6.16 fF)
+by 5% to 321.2 ps, where sign-off reads 301.0 ps; the other partition
+outputs come next in the read-back (``scan_out[10]`` +13.3 ps). Timing the
+top from its netlist and SPEF with the partition models is therefore about
+20 ps pessimistic on the partitions' output arcs; the cause in the model
+is not settled (``runs/r20_release_run.rst``).
 
 Virus vector set
 ----------------
@@ -472,55 +480,56 @@ Figures
      - 86.886 x 143.64 um (12,480 um2)
      - S11
    * - power at the virus workload, typical corner
-     - 187.7 mW, with each partition at 24.73 mW and each bank at 8 mW
-     - S21, S20
+     - 187.6 mW, with each partition at 24.73 mW and each bank at 8 mW
+     - S31, S30
    * - static IR drop, top, at virus power
-     - 1.001% on VDD, 1.028% on VSS (7.19 mV worst), limit 2.0%
-     - S21
+     - 0.823% on VDD, 0.877% on VSS (6.14 mV worst), limit 2.0%
+     - S31
    * - static IR drop, partition, at virus power
      - 0.191% on VDD, 0.183% on VSS, limit 0.4%
-     - S20
+     - S30
    * - IR drop of both levels added
-     - 1.078% at worst (``u_pipe2``, VSS), 1.347% at 1.25 times, limit 2.4%
-     - S21
+     - 0.970% at worst (``u_pipe2``, VSS), 1.212% at 1.25 times, limit 2.4%
+     - D6
    * - ``core_clk`` arrival at the top's registers (port budget reference)
-     - 392.9 to 456.6 ps SS, 244.7 to 286.4 ps FF (flat timing, with the
+     - 391.7 to 450.1 ps SS, 244.9 to 285.3 ps FF (flat timing, with the
        derates)
-     - S21
+     - D6
    * - ``core_clk`` flat insertion, every register and macro of both levels
-     - 359.5 to 456.6 ps SS (mean 420.2), 228.4 to 300.9 ps FF (mean 267.7),
+     - 387.4 to 469.3 ps SS (mean 434.1), 241.4 to 316.9 ps FF (mean 275.7),
        limit 595 ps
-     - S21
+     - D6
    * - ``core_clk`` flat skew
-     - 97.0 ps SS, 72.5 ps FF, limit 100 ps; the registers of ``u_pipe3``
-       are clocked up to 14.5 ps after the top's latest at FF
-     - S21
+     - 82.0 ps SS, 75.5 ps FF, limit 100 ps; the partitions' branches are
+       trimmed to one another at SS, and at FF the registers of ``u_pipe3``
+       are clocked up to 31.6 ps after the top's latest
+     - D6
    * - ``ring_clk`` arrival at its registers
-     - 167.0 to 197.5 ps SS (mean 187.8), 93.3 to 106.6 ps FF (mean 101.8)
-     - S21
+     - 167.8 to 198.7 ps SS (mean 188.7), 93.6 to 106.9 ps FF (mean 102.3)
+     - D6
    * - worst setup and hold slack, top
-     - +8.8 ps SS; +6.8 ps FF; flat between the levels +13.8 ps SS and
-       +7.7 ps FF
-     - S21
+     - +1.2 ps SS (``u_pipe2/scan_out[1]`` to ``scan_out[9]``); +1.8 ps FF;
+       flat between the levels +9.2 ps SS and +2.7 ps FF
+     - S31, D6
    * - worst setup and hold slack, partition
      - +5.6 ps SS, +8.3 ps FF
-     - S20
+     - S30
    * - static drop at each cell, both rails and both levels, at 1.25 times
        the virus power
      - release 1.0: median 1.47% at the top's cells and 2.13 to 2.25% in
-       the partitions, 2.66% at worst (``u_pipe2``). Commit 57cf528 (2.0 um
+       the partitions, 2.66% at worst (``u_pipe2``). Release 1.1 (2.0 um
        M8 and M9 straps): median 1.19% at the top and 1.81 to 1.92% in the
        partitions, 2.34% at worst (``u_pipe2``)
-     - D1, D5
+     - D1, D5, D6
    * - flat setup and hold with that drop
-     - release 1.0: setup -24.7 ps SS (216 top endpoints), not met. Commit
-       57cf528: setup +0.2 ps SS (``scan_in[10]`` into ``u_pipe2``), +3.2 ps
-       inside the top; hold +23.9 ps SS, +2.8 ps FF
-     - D1, D5
+     - release 1.0: setup -24.7 ps SS (216 top endpoints), not met.
+       Release 1.1: setup +0.2 ps SS (``scan_in[10]`` into ``u_pipe2``),
+       +3.1 ps inside the top; hold +23.9 ps SS, +2.8 ps FF
+     - D1, D6
    * - ``core_clk`` flat insertion and skew with that drop
      - release 1.0: 470.2 ps and 98.3 ps SS, 307.8 ps and 73.5 ps FF.
-       Commit 57cf528: 482.6 ps and 87.2 ps SS, 323.0 ps and 78.0 ps FF
-     - D1, D5
+       Release 1.1: 482.6 ps and 87.2 ps SS, 323.0 ps and 78.0 ps FF
+     - D1, D6
    * - scan flops on chains
      - 12,899
      - S12

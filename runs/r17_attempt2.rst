@@ -287,3 +287,7 @@ Not run on R19
   again after commits d4863c7 to 57cf528, and the sign-offs were run by hand.
   Release 1.1 therefore is not declared on it.
 - S25 (the partition) ran without ``--record``.
+
+The release run of commit 0eb7a2b, whose flow is that of 57cf528, repeated
+this build to the figure from a clean checkout and is release 1.1 (runs P17
+to R20, S30, S31, D6, L10, L11: :doc:`r20_release_run`).

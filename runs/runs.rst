@@ -1103,3 +1103,93 @@ cells without macros. Each run has a record beside this table.
      - 
      - every own check PASS
      - :doc:`r17_attempt2`
+   * - P17
+     - lpm_pipe
+     - synthesis to final (release run of 0eb7a2b)
+     - +5.7
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 7,195, 1,010.4
+     - :doc:`r20_release_run`
+   * - S30
+     - lpm_pipe
+     - sign-off
+     - +5.6
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS
+     - :doc:`r20_release_run`
+   * - T19
+     - celaeno_lpm
+     - place
+     - +20.9
+     - 0
+     - +1.6 (FF)
+     - 
+     - 
+     - 27,509, 4,900.3
+     - :doc:`r20_release_run`
+   * - C17
+     - celaeno_lpm
+     - cts
+     - -4.0
+     - -4.5
+     - +4.9 (FF)
+     - 
+     - 
+     - 30,711, 5,326.0
+     - :doc:`r20_release_run`
+   * - R20
+     - celaeno_lpm
+     - route, eco and final
+     - +1.2
+     - 0
+     - +1.8 (FF)
+     - 0
+     - 0
+     - 36,015, 5,730.9
+     - :doc:`r20_release_run`
+   * - S31
+     - celaeno_lpm
+     - sign-off
+     - +1.2
+     - 0
+     - +1.8 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS
+     - :doc:`r20_release_run`
+   * - D6
+     - both
+     - own checks, flat timing with and without the drop
+     - +0.2
+     - 0
+     - +2.8 (FF)
+     - 
+     - 
+     - every own check PASS
+     - :doc:`r20_release_run`
+   * - L10
+     - lpm_pipe
+     - release
+     - +5.6
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS
+     - :doc:`r20_release_run`
+   * - L11
+     - celaeno_lpm
+     - release
+     - +1.2
+     - 0
+     - +1.8 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS
+     - :doc:`r20_release_run`

@@ -9,66 +9,60 @@ first-level table in eight `fakeram_256x64` macros, and routes longer than
 match is returned to the pipe's reorder buffer. Tables are loaded through a
 16-bit register ring at 250 MHz.
 
-![Top level, routed (run R14)](runs/celaeno_lpm_route.png)
+![Top level, routed (run R20, release 1.1)](runs/celaeno_lpm_route.png)
 
-Both levels say SIGNOFF PASS on one `make signoff RECORD=--record` from a
-clean checkout of commit 25f935f with an empty build folder (flow runs P14,
-T15, C13 and R14, sign-offs S20 and S21; record `runs/r13_release_run.rst`),
-and the project's own checks (`scripts/checks.sh`, run by that `make`) all
-pass on it, flat timing between the levels included. Every figure below
-comes from that run. Its release runs L8 and L9 (`--release`) say SIGNOFF
+**Release 1.1 is commit 0eb7a2b.** Both levels say SIGNOFF PASS on one
+`make signoff RECORD=--record` from a clean checkout of that commit with an
+empty build folder, beside the locked limits so that `lock` is judged (flow
+runs P17, T19, C17 and R20, sign-offs S30 and S31; record
+`runs/r20_release_run.rst`), and the project's own checks (`scripts/checks.sh`,
+run by that `make`) all pass on it: flat timing between the levels, and
+setup, hold, insertion and skew with each cell's static drop at 1.25 times
+the virus power (D6). Its release runs L10 and L11 (`--release`) say SIGNOFF
 PASS at both levels, and `make views` built every view of both levels on
-its build and read each back: **release 1.0 is commit 25f935f** (see
-Release below, with what is still open).
+its build and read each back. Every figure below comes from that run unless
+it names another; the commits after 0eb7a2b change only records and
+documents.
 
-Release 1.1 is not declared yet. Its new target, setup and hold with each
-cell's static drop at 1.25 times the virus power, misses on the release 1.0
-layout (run D1: -24.7 ps of setup at the slow corner; record
-`runs/d1_drop_timing.rst`). The flow of commit 57cf528 meets it: scan feeds
-on the long scan wires, 2.0 um M8 and M9 straps, 45 ps of setup margin in
-the top's repair, and a trim of the partitions' clock branches by Vt swap on
-the final routes. Its build (runs P16, R17 to R19) says **SIGNOFF PASS** at
-both levels (S25, S29, every check, `lock` judged), and every own check
-passes on it, the drop checks included (D5: setup +0.2 ps with the drop,
-flat skew 82.0 ps, 87.2 ps with the drop; record `runs/r17_attempt2.rst`).
-That build was made stage by stage in a clone and signed off by hand, not
-by one `make signoff RECORD=--record` from a clean checkout, and its
-release runs and `make views` were not run, so release 1.0 (25f935f)
-remains the last released build. The commits after 57cf528 change only
-comments, records, documents, `signoff/pending` and the supply-sensitivity
-table regenerated from that build.
+Release 1.0 (commit 25f935f, record `runs/r13_release_run.rst`) met every
+target that a run measured then, but missed timing under the drop by
+24.7 ps of setup (run D1, `runs/d1_drop_timing.rst`). Release 1.1 closes it
+with scan feeds on the long scan wires, 2.0 um M8 and M9 straps, finer
+balance of the partitions' clock branches and a trim of those branches by
+Vt swap on the final routes (`runs/r17_attempt2.rst`).
 
 ## Targets and results
 
-Each figure names the run that made it. Flow and sign-off runs are recorded
-in runs/ (runs.rst has the table). "checks" are the project's own checks of
-that run; "bench", "mutants" and "coverage" are those items of S21 and S20.
-`runs/signoff.csv` holds the figures of S20 and S21.
+Each figure names the run that made it; all come from the release run of
+0eb7a2b (`runs/r20_release_run.rst`) unless another run is named. "D6" is
+the project's own checks of that run; "bench", "mutants" and "coverage" are
+those items of S31 and S30. `runs/signoff.csv` holds the figures of S30 and
+S31.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Lookup rate, slowest pipe, half deep, one update per 1,000 cycles | at least 0.992 | 0.999 | bench `throughput` |
 | Deep latency without contention | at most 14 cycles | 13 | bench `latency` |
-| Setup, slow corner, 5% OCV, 25 ps uncertainty | no negative slack | partition +5.6 ps; top +8.8 ps; flat +8.8 ps in `func` and `bist`, +13.8 ps between the levels | S20, S21, checks |
-| Hold, fast corner | no negative slack | partition +8.3 ps; top +6.8 ps; flat +6.8 ps in every mode, +7.7 ps between the levels | S20, S21, checks |
-| Setup and hold with the static drop at 1.25x virus power, flat | no negative slack, insertion at most 595 ps, skew at most 100 ps | release 1.0 **not met**: setup -24.7 ps SS in `func` and `bist` (216 top endpoints). Commit 57cf528 (not yet released): setup +0.2 ps SS (`scan_in[10]` into `u_pipe2`), +3.2 ps inside the top; hold +23.9 ps SS, +2.8 ps FF; insertion 482.6 ps SS, 323.0 ps FF; skew 87.2 ps SS, 78.0 ps FF | D1; D5 (`drop_timing`, `drop_clock` on S25, S29) |
-| Clock insertion, flat | at most 595 ps | 456.6 ps SS, 300.9 ps FF | checks (`flat_clock`) |
-| Clock skew, flat | at most 100 ps | 97.0 ps SS, 72.5 ps FF | checks (`flat_clock`) |
-| Clock slew | at most 60 ps | partition 50.5 ps, top 43.2 ps at TT | S20, S21 |
-| Partition utilization | 53% | 53.3% routed, without fill | P14 |
-| SLVT share | at most 28% of cells | 1.5% partition, 4.4% top | checks (`layout_figures.py`) |
-| Channels | at most 12 um | 10.0 um partition, 10.8 um top | checks (`layout_figures.py`) |
-| Static IR drop, partition at virus power | at most 0.4% | 0.191% (VDD), 0.183% (VSS) | S20 |
-| Static IR drop, top at virus power | at most 2.0% | 1.001% on VDD, 1.028% on VSS | S21 |
-| IR sum of both levels at virus power | at most 2.4% (3% at 1.25x) | 1.078% at worst (`u_pipe2`, VSS), 1.347% at 1.25x | checks (`ir_sum.py`) |
-| Electrical | slew and load within the limits | met at both levels, the partition pins' 100 ps slew limit included | S20, S21 |
-| Routing | M1 to M6 in a partition, M7 at the top | partition 0 violations; top on M2 to M7, 0 violations | S20, S21 |
-| DRC, LVS | clean | both pass at both levels | S20, S21 |
-| Macro power | 2.5 and 8 mW per fakeram, each partition at its own power | met at both levels; 187.66 mW at the top, 24.73 mW per partition | S20, S21, checks (`macro_power.py`) |
-| Scan | at most 800 flops a chain, one domain | 27 chains shift on the final netlists, 12,899 flops | checks (`scan_shift.py`) |
-| BIST on the final netlists | all 40 macros | March C- on 32 L1 macros and 8 banks, bench passes | checks (`gatesim_bist.py`) |
-| Cells | about 98,000 placed | 64,972 (4 x 7,195 + 36,192) | P14, R14 |
-| Mutants, coverage | 85% of 30, 70% of 20 control; 90% lines and branches | top 30 of 30, 19 of 20 (mutant 92, `rtl/lpm_bist.sv:74` in `u_pipe3`'s engine, survives and is proved to change no top-level port, `make formal`); partition 30 of 30, 20 of 20; lines 100%, branches 99.68% top and 100% partition | S21, S20, `tests/formal` |
+| Setup, slow corner, 5% OCV, 25 ps uncertainty | no negative slack | partition +5.6 ps; top +1.2 ps (`u_pipe2/scan_out[1]` to `scan_out[9]`); flat in `func` and `bist`: +9.2 ps between the levels (`scan_in[10]` into `u_pipe2`), +33.5 ps inside the top, +97.8 ps inside the partitions | S30, S31, D6 (`flat_timing`) |
+| Hold, fast corner | no negative slack | partition +8.3 ps; top +1.8 ps; flat in every mode: +2.7 ps between the levels, +8.5 ps inside the top, +8.9 ps inside the partitions | S30, S31, D6 (`flat_timing`) |
+| Setup and hold with the static drop at 1.25x virus power, flat | no negative slack, insertion at most 595 ps, skew at most 100 ps | setup +0.2 ps SS between the levels (`scan_in[10]` into `u_pipe2`), +3.1 ps inside the top; hold +2.8 ps FF, +23.9 ps SS; insertion 482.6 ps SS, 323.0 ps FF; skew 87.2 ps SS, 78.0 ps FF (release 1.0: setup -24.7 ps, D1) | D6 (`drop_timing`, `drop_clock`) |
+| Clock insertion, flat | at most 595 ps | 469.3 ps SS, 316.9 ps FF | D6 (`flat_clock`) |
+| Clock skew, flat | at most 100 ps | 82.0 ps SS, 75.5 ps FF | D6 (`flat_clock`) |
+| Clock slew | at most 60 ps | partition 50.5 ps, top 45.4 ps at TT | S30, S31 |
+| Partition utilization | 53% | 53.3% routed, without fill | P17, D6 (`layout_figures.py`) |
+| SLVT share | at most 28% of cells | 1.5% partition, 4.6% top | D6 (`layout_figures.py`) |
+| Channels | at most 12 um | 10.0 um partition, 10.8 um top | D6 (`layout_figures.py`) |
+| Static IR drop, partition at virus power | at most 0.4% | 0.191% (VDD), 0.183% (VSS) | S30 |
+| Static IR drop, top at virus power | at most 2.0% | 0.823% on VDD, 0.877% on VSS | S31 |
+| IR sum of both levels at virus power | at most 2.4% (3% at 1.25x) | 0.970% at worst (`u_pipe2`, VSS), 1.212% at 1.25x | D6 (`ir_sum.py`) |
+| Electrical | slew and load within the limits | met at both levels, the partition pins' 100 ps slew limit included | S30, S31 |
+| Routing | M1 to M6 in a partition, M7 at the top | partition 0 violations; top on M2 to M7, 0 violations | S30, S31 |
+| DRC, LVS | clean | both pass at both levels | S30, S31 |
+| Macro power | 2.5 and 8 mW per fakeram, each partition at its own power | met at both levels; 187.62 mW at the top, 24.73 mW per partition | S30, S31, D6 (`macro_power.py`) |
+| Scan | at most 800 flops a chain, one domain | 27 chains shift on the final netlists, 12,899 flops | D6 (`scan_shift.py`) |
+| BIST on the final netlists | all 40 macros | March C- on 32 L1 macros and 8 banks, bench passes | D6 (`gatesim_bist.py`) |
+| Cells | about 98,000 placed | 64,795 (4 x 7,195 + 36,015) | P17, R20 |
+| Mutants, coverage | 85% of 30, 70% of 20 control; 90% lines and branches | top 30 of 30, 19 of 20 (mutant 92, `rtl/lpm_bist.sv:74` in `u_pipe3`'s engine, survives and is proved to change no top-level port, `make formal`); partition 30 of 30, 20 of 20; lines 100%, branches 99.68% top and 100% partition | S31, S30, `tests/formal` |
 
 Cell counts at first synthesis, with `PIVOTS` = 6 (the largest allowed, and
 the nearest to the planned size): `lpm_pipe` 5,437 cells against 20,000
@@ -79,38 +73,64 @@ added to reach a size.
 
 ## Release
 
-**Release 1.0 is commit 25f935f.** A `make signoff RECORD=--record` from a
-clean checkout of that commit, with an empty build folder, gave every figure
-above: SIGNOFF PASS for `lpm_pipe` (S20) and `celaeno_lpm` (S21), and every
-own check passed. On the same build the release runs said
+**Release 1.1 is commit 0eb7a2b.** A script in a clean clone of that
+commit, beside the locked limits and with an empty build folder, ran
+`make signoff RECORD=--record` (exit code 0 after 178 minutes), then both
+release runs, each into its own folder, then `make views`:
 
-    SIGNOFF PASS lpm_pipe: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults      (L8)
-    SIGNOFF PASS celaeno_lpm: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults          (L9)
+    SIGNOFF PASS lpm_pipe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record   (S30)
+    SIGNOFF PASS celaeno_lpm: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record     (S31)
+    SIGNOFF PASS lpm_pipe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults            (L10)
+    SIGNOFF PASS celaeno_lpm: 30 passed; not applicable: frozen, antenna, rebuilt, faults             (L11)
 
-and `make views` built every hand-off view of both levels and read each
-back. The clone had no locked limits beside it, so `lock` was not
-applicable there; `signoff run --only lock` in this repository passes at
-both levels on the same limits. The records of the release are in
-`runs/r13_release_run.rst`; the commits after 25f935f change only records
-and documents.
+`lock` passed in all four runs, and `record` in both release runs. Every own
+check passed on the same build (D6). `make views` (exit code 0) built every
+hand-off view of both levels and read each back; the partition's read-back
+gives S30's setup and hold, and the top's gives S31's hold (+1.8 ps at FF)
+but reads setup 20.2 ps below S31 at one output (below). Every stage
+repeated the stage-by-stage build of 57cf528 (runs P16 to R19) to the
+figure, and the routed top's picture is the same file. The records are in `runs/r20_release_run.rst`.
 
-Still open at release 1.0:
+Release 1.0 is commit 25f935f (`runs/r13_release_run.rst`); its layout
+misses setup under the static drop at 1.25 times the virus power by
+24.7 ps (D1).
 
+Still open at release 1.1:
+
+- the top's views, read back with the partition's Liberty models, read
+  setup -19.0 ps at SS at `scan_out[9]` in `func` and `bist` (one
+  endpoint), where sign-off S31 reads +1.2 ps on the same path and flat
+  timing (D6) +17.2 ps (its port budget counts from a mean arrival 14.9 ps
+  later than sign-off's, since it holds the partitions' registers too).
+  The difference is the partition model's arc from
+  `core_clk` to `scan_out[1]`: the read-back takes 305.9 ps from the
+  model's table at an effective load of 6.16 fF and derates it by the
+  constraints' 5% to 321.2 ps, while sign-off reads 301.0 ps; flat timing
+  puts the partition's own part of that path at about 299 ps with the derates.
+  The next endpoints of the read-back are outputs fed from partitions as
+  well (`scan_out[10]` +13.3 ps, `scan_out[2]` +20.2 ps); they were not
+  compared one by one with sign-off. A chip
+  team that times the top from its netlist and SPEF with the partition
+  models sees that figure. The top's own timing models are written with
+  the same partition models and were not compared with sign-off at this
+  output. The cause in the partition model (its output arcs against flat
+  timing) is not settled;
+- the margins under the drop are thin and come from one place: the scan
+  wires of about 290 um between the south edge and `u_pipe2` bound setup
+  into that partition (+0.2 ps with the drop, D6) and out of it (+1.2 ps,
+  S31). The partition's three hold buffers on each scan input (about 90 ps
+  at SS) are part of it. A re-route can move these figures by a few ps;
+  the next step is at the wire (a retiming flop or a shorter route), not
+  more clock skew;
 - at the top, control mutant 92 (`rtl/lpm_bist.sv:74` in `u_pipe3`'s
   engine, `bist_active_q` stuck at 1 in an idle engine's end-of-run term)
-  survives the bench; the bar (70%) is met with 19 of 20. Since release 1.0
-  a k-induction proof (`make formal`, `tests/formal/README.rst`) shows that
-  it changes no top-level port while reset lasts two cycles or more and the
-  flops start at zero, so no test that keeps to the interface can kill it.
-  A core reset of one cycle, outside the interface, can leave the partition
+  survives the bench; the bar (70%) is met with 19 of 20. A k-induction
+  proof (`make formal`, `tests/formal/README.rst`) shows that it changes no
+  top-level port while reset lasts two cycles or more and the flops start
+  at zero, so no test that keeps to the interface can kill it. A core
+  reset of one cycle, outside the interface, can leave the partition
   engines running with the sequencer idle, and a later BIST result can then
   show that stray run's failure;
-- setup with the static drop at 1.25 times the virus power misses by
-  24.7 ps on release 1.0's layout (D1). The flow of 57cf528 meets it on its
-  own build (D5), by 0.2 ps at the scan input `scan_in[10]` into `u_pipe2`,
-  whose scan output to `scan_out[9]` has 1.2 ps in the top's sign-off (S29):
-  the 290 um scan wires of `u_pipe2` bound both, and a release run of that
-  flow is still to be made;
 - the timing ECO's slew repair still takes its own new nets as wires of no
   load, because it repairs on the extracted SPEF; the 40% slew margin before
   routing keeps it from cutting long wires, but the cause stays;
