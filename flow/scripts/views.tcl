@@ -53,6 +53,13 @@ foreach clock [all_clocks] {
     }
   }
 }
+
+# Output loads
+# write_timing_model indexes each output arc by the load at the pin and adds the load that
+# the constraints set on the port to every index, so the SDC's 10 fF would count twice: on
+# the views of run R20 the partition's output arcs lay 19 ps above its abstract's, which is
+# written without a load. The model is written with no load on its outputs.
+set_load 0 [all_outputs]
 read_spef $spef
 
 # Each input's setup and hold over the pin's slew, with the constraints' derates
