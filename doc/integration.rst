@@ -371,6 +371,10 @@ Some points to note when using them:
   ``u_pipe2/scan_in[2]`` at 304 ps, 57.3 ps short of setup (run C11); the
   electrical repair keeps the limit with repeaters. A chip driving the
   top's inputs must keep the same limit.
+* Each output arc of a model is a table over the load at the pin, and the
+  model holds no load of its own: the chip's wire and input load at each
+  output goes into the index. Views written before commit 5e8bc26 (release
+  1.0, and 0eb7a2b's own ``make views``) add 10 fF to every index.
 * Time the models with propagated clocks. In a session that loaded both
   corners with ideal clocks, OpenSTA took the slow model's clock latency out
   of the fast model's clock-to-output (179.2 ps less 159.5 ps for the
@@ -406,17 +410,21 @@ read-back, with the partition's views, reads setup -7.5 ps at
 and hold +9.6 ps at FF. So were those of release 1.0, runs P14 and R14
 (commit 25f935f): the top's read-back, with the partition's views, reads
 setup +8.8 ps at SS and hold +6.8 ps at FF in ``func`` and ``bist``, the
-figures of sign-off S21. So were those of release 1.1, runs P17 and R20 (commit
-0eb7a2b): the partition's read-back gives the figures of sign-off S30, and
-the top's gives hold +1.8 ps at FF as in S31, but setup -19.0 ps at SS at
-``scan_out[9]`` in ``func`` and ``bist``, where S31 reads +1.2 ps and flat
-timing +17.2 ps. The read-back derates the partition model's arc from
-``core_clk`` to ``scan_out[1]`` (305.9 ps at an effective load of 6.16 fF)
-by 5% to 321.2 ps, where sign-off reads 301.0 ps; the other partition
-outputs come next in the read-back (``scan_out[10]`` +13.3 ps). Timing the
-top from its netlist and SPEF with the partition models is therefore about
-20 ps pessimistic on the partitions' output arcs; the cause in the model
-is not settled (``runs/r20_release_run.rst``).
+figures of sign-off S21. The views of release 1.1 (runs P17 and R20) come from ``make views`` of
+commit 5e8bc26 on the build of commit 0eb7a2b. Until 5e8bc26 the view
+script wrote each level's timing model in a session that kept the
+constraints' 10 fF load on every output port, and ``write_timing_model``
+added it to every index of the output arcs, so each output of the models
+came the delay of 10 fF late (19 ps at the partition's ``scan_out[1]`` at
+SS): pessimistic for setup and optimistic for hold at the level above.
+Release 1.0's views and 0eb7a2b's own ``make views`` have that fault; the
+top's read-back of 0eb7a2b's views read setup -19.0 ps at ``scan_out[9]``,
+where sign-off S31 reads +1.2 ps. With 5e8bc26 only the
+four Liberty models change, and the read-backs give the sign-offs' figures:
+the partition's +5.7 ps and +8.3 ps as in S30, and the top's setup +1.2 ps
+at ``scan_out[9]`` and hold +1.8 ps at FF in ``func`` and ``bist``, as in
+S31; the top's slow model puts its latest output at 817.9 ps
+(``scan_out[9]``) and its fast model at 509.4 ps.
 
 Virus vector set
 ----------------

@@ -191,20 +191,55 @@ where:
 
 Every other cell of the path has the same delay in the read-back and in
 S31, the capture clock reaches the same arrival (1283.6 ps), and a
-session with the slow corner alone gave the same arc. The partition models
-of the views and of the abstract that sign-off reads are the same tables
-(they differ in the fifth digit). Flat timing reads the path at +17.2 ps
-(7.7 ps with the drop), with a port budget that counts from a reference
-pin 14.9 ps later than S31's. So the read-back of the views is 20 ps more
-pessimistic than sign-off and flat timing on a partition's output arc; why
-the model's table lies above the flat path is not settled, and the views
-were not changed.
+session with the slow corner alone gave the same arc. The arc of the
+partition alone, on its own netlist and SPEF with the clock pin at 37 ps,
+is 286.6 ps at 6.16 fF without derates and 301.0 ps with them, sign-off's
+figure. The abstract that the top is built and signed off with
+(``build/celaeno_lpm/abstract/lpm_pipe_slow.lib``) gives 286.6 ps there as
+well, while the views' model gave 305.9 ps: every index of the views'
+output tables lay at the abstract's delay for 10 fF more load (296.6 ps
+at 1.44 fF against the abstract's 277.4 ps). The views are written in a
+session that reads the level's constraints, whose ``set_load 10
+[all_outputs]`` stays on the ports, and ``write_timing_model`` adds that
+load to every index; the abstract is written without it. Written again
+with ``set_load 0 [all_outputs]`` in a scratch session, the views' slow
+model equalled the abstract to 0.0003 ps.
+
+So the hand-off timing models of both levels from 0eb7a2b's ``make views``
+make every output late by the delay of 10 fF: pessimistic for setup and
+optimistic for hold at the level above. Release 1.0's views were written
+by the same script. Commit 5e8bc26 writes the models with no output load.
+
+Views of 5e8bc26 on the same build
+----------------------------------
+
+A clone of 5e8bc26 with a copy of this build's ``kit``, ``lpm_pipe`` and
+``celaeno_lpm`` folders ran ``make views``; no stage of the flow ran again.
+
+It ended with exit code 0 at 08:40. Against 0eb7a2b's views, only the four
+Liberty models changed; the netlists, constraints, LEF, GDS and SPEF are
+the same files (the SPEF but for its date line). The partition's new models
+equal its abstract to 0.0003 ps. The read-backs:
+
+.. code-block:: text
+
+    lpm_pipe      func and bist: slow setup 5.7 ps, fast hold 8.3 ps (as before and as S30)
+                  slow model: latest output at 354.1 ps (was 382.8); fast 192.9 ps (was 205.5)
+    celaeno_lpm   func and bist: slow setup 1.2 ps at scan_out[9], fast hold 1.8 ps at u_pipe3/upd_data[56] (as S31)
+                  shift: slow setup 492.2 ps, fast hold 1.8 ps
+                  slow model: latest output at 817.9 ps (scan_out[9], was 834.2); fast 509.4 ps (was 519.0)
+
+These are the hand-off views of release 1.1.
 
 What was not run, and what stays open
 -------------------------------------
 
-- The read-back of the top's views misses setup by 19.0 ps at
-  ``scan_out[9]`` (above), where sign-off and flat timing pass.
+- The views of 0eb7a2b's ``make views`` counted the 10 fF output load twice
+  (above); the release's hand-off views are those of 5e8bc26 on the same
+  build.
+- No own check compares the views' timing models with the abstract or
+  with sign-off; the read-back reports its slack without judging it, and
+  the fault above was found by reading that report against S31.
 - The margins are thin and come from one place: the scan wires between
   the south edge and ``u_pipe2`` (about 290 um) bound setup into the
   partition (+0.2 ps with the drop) and out of it (+1.2 ps in S31). A

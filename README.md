@@ -20,9 +20,12 @@ run by that `make`) all pass on it: flat timing between the levels, and
 setup, hold, insertion and skew with each cell's static drop at 1.25 times
 the virus power (D6). Its release runs L10 and L11 (`--release`) say SIGNOFF
 PASS at both levels, and `make views` built every view of both levels on
-its build and read each back. Every figure below comes from that run unless
-it names another; the commits after 0eb7a2b change only records and
-documents.
+its build and read each back. The release's hand-off views are those of
+`make views` of commit 5e8bc26 on that same build: the view script of
+0eb7a2b counted the constraints' 10 fF output load twice in both levels'
+timing models (see Release). Every figure below comes from that run unless
+it names another; the commits after 0eb7a2b change only records, documents
+and that view script.
 
 Release 1.0 (commit 25f935f, record `runs/r13_release_run.rst`) met every
 target that a run measured then, but missed timing under the drop by
@@ -86,35 +89,34 @@ release runs, each into its own folder, then `make views`:
 `lock` passed in all four runs, and `record` in both release runs. Every own
 check passed on the same build (D6). `make views` (exit code 0) built every
 hand-off view of both levels and read each back; the partition's read-back
-gives S30's setup and hold, and the top's gives S31's hold (+1.8 ps at FF)
-but reads setup 20.2 ps below S31 at one output (below). Every stage
-repeated the stage-by-stage build of 57cf528 (runs P16 to R19) to the
-figure, and the routed top's picture is the same file. The records are in `runs/r20_release_run.rst`.
+gave S30's setup and hold, and the top's gave S31's hold (+1.8 ps at FF)
+but read setup -19.0 ps at `scan_out[9]`, where S31 reads +1.2 ps. The
+cause lay in the view script: `write_timing_model` adds the load that the
+constraints set on an output port (10 fF) to every index of that output's
+arcs, so the models' outputs were late by the delay of 10 fF (19 ps on the
+partition's `scan_out[1]` at SS), pessimistic for setup and optimistic for
+hold at the level above. The partition abstract that the top is built and
+signed off with is written without that load and was not affected.
+Commit 5e8bc26 writes the models with no output load; its `make views` on
+the same build (exit code 0) changed only the four Liberty models, and its
+read-backs give the sign-offs' figures at both levels: +5.7 ps and +8.3 ps
+in the partition, setup +1.2 ps at `scan_out[9]` and hold +1.8 ps at the
+top. Those are the release's hand-off views. Every stage repeated the
+stage-by-stage build of 57cf528 (runs P16 to R19) to the figure, and the
+routed top's picture is the same file. The records are in
+`runs/r20_release_run.rst`.
 
 Release 1.0 is commit 25f935f (`runs/r13_release_run.rst`); its layout
 misses setup under the static drop at 1.25 times the virus power by
-24.7 ps (D1).
+24.7 ps (D1), and its views' timing models have the same double-counted
+output load.
 
 Still open at release 1.1:
 
-- the top's views, read back with the partition's Liberty models, read
-  setup -19.0 ps at SS at `scan_out[9]` in `func` and `bist` (one
-  endpoint), where sign-off S31 reads +1.2 ps on the same path and flat
-  timing (D6) +17.2 ps (its port budget counts from a mean arrival 14.9 ps
-  later than sign-off's, since it holds the partitions' registers too).
-  The difference is the partition model's arc from
-  `core_clk` to `scan_out[1]`: the read-back takes 305.9 ps from the
-  model's table at an effective load of 6.16 fF and derates it by the
-  constraints' 5% to 321.2 ps, while sign-off reads 301.0 ps; flat timing
-  puts the partition's own part of that path at about 299 ps with the derates.
-  The next endpoints of the read-back are outputs fed from partitions as
-  well (`scan_out[10]` +13.3 ps, `scan_out[2]` +20.2 ps); they were not
-  compared one by one with sign-off. A chip
-  team that times the top from its netlist and SPEF with the partition
-  models sees that figure. The top's own timing models are written with
-  the same partition models and were not compared with sign-off at this
-  output. The cause in the partition model (its output arcs against flat
-  timing) is not settled;
+- no own check compares the views' timing models with the partition
+  abstract or with sign-off: the views' read-back reports slack without
+  judging it, and the double-counted output load was found by reading that
+  report against S31;
 - the margins under the drop are thin and come from one place: the scan
   wires of about 290 um between the south edge and `u_pipe2` bound setup
   into that partition (+0.2 ps with the drop, D6) and out of it (+1.2 ps,
