@@ -324,6 +324,7 @@ VIEW_PARTITION_FILES := $(if $(PARTITION_VIEWS),$(filter $(PARTITION_VIEWS)/%,$(
 
 stage-views: $(VIEW_FILES) $(VIEW_READS)
 	@sed 's/^/  /' $(VIEW_READS)
+	$(view_check)
 
 $(VIEW_NAME).gds: $(STAMPS)/route
 	@mkdir -p $(@D)
@@ -361,11 +362,36 @@ $(REPORTS_DIR)/7_views_supplies.txt: $(VIEW_NAME)_pg.v $(VIEW_PARTITION_FILES) f
 $(REPORTS_DIR)/7_views_gds.txt: $(VIEW_NAME).gds $(VIEW_NAME).lef scripts/views_read_gds.py
 	@echo "$(LEVEL): GDS read back"
 	$(call run,$(PYTHON) scripts/views_read_gds.py $< $(VIEW_NAME).lef $@ $(DESIGN_NAME) '$(BLACK_BOX_CELLS)',7_views_read_gds)
+
+# Views against sign-off
+# Each level compares its read-backs with its own sign-off report. The top also compares
+# the partition's models with the abstract that it was built and signed off on, because
+# that abstract is made at the top's level and the top's read-back times the partition by
+# those models. A missing model, abstract, read-back or sign-off report stops the check
+# with exit 2, so views made before sign-off fail here. The check takes a second and runs
+# every time, since a later sign-off rewrites the report that it reads.
+.PHONY: stage-views-check
+VIEW_CHECK_ARGS := --slack $(BUILD)/signoff/$(DESIGN_NAME)/report.json $(VIEW_MODES:%=$(REPORTS_DIR)/7_views_%.txt) \
+  $(foreach partition,$(VIEW_PARTITIONS),$(foreach corner,$(VIEW_CORNERS),--model $(partition)_$(corner) \
+    $(PARTITION_VIEWS)/$(partition)_$(corner).lib $(PIPE_ABSTRACT)/$(partition)_$(corner).lib))
+view_check = @echo "$(LEVEL): views against sign-off"; status=0; \
+  $(PYTHON) scripts/views_check.py $(VIEW_CHECK_ARGS) > $(REPORTS_DIR)/7_views_check.txt || status=$$?; \
+  sed 's/^/  /' $(REPORTS_DIR)/7_views_check.txt; exit $$status
+
+stage-views-check:
+	@mkdir -p $(REPORTS_DIR)
+	$(view_check)
 endif
 
 # Hand-off views of both levels, each read back. The top's read-back needs the
 # partition's views.
-.PHONY: views
+.PHONY: views views-check
 views:
 	@$(MAKE) --no-print-directory lpm_pipe-views
 	@$(MAKE) --no-print-directory celaeno_lpm-views
+
+# The views check alone, on the views and sign-off reports in place, at both levels
+views-check:
+	status=0; for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level stage-views-check || status=1; \
+	done; exit $$status
