@@ -1,5 +1,5 @@
 #!/bin/bash
-# Usage: scripts/flat_sta.sh flat_timing|flat_clock|bist_paths
+# Usage: scripts/flat_sta.sh flat_timing|flat_functional|flat_clock|bist_paths
 # Exits 0 when every target holds, 1 when one misses and 2 when a session could not decide.
 # The inputs are FLAT_ variables, read in scripts/flat_session.tcl.
 set -u
@@ -8,8 +8,9 @@ cd "$(dirname "$0")/.."
 check=${1:-}
 case $check in
   flat_timing) modes=${FLAT_MODES:-func shift bist} ;;
+  flat_functional) modes=${FLAT_MODES:-func bist} ;;
   flat_clock|bist_paths) modes=func ;;
-  *) echo "usage: scripts/flat_sta.sh flat_timing|flat_clock|bist_paths" >&2; exit 2 ;;
+  *) echo "usage: scripts/flat_sta.sh flat_timing|flat_functional|flat_clock|bist_paths" >&2; exit 2 ;;
 esac
 corners=${FLAT_CORNERS:-SS FF}
 jobs=${FLAT_JOBS:-4}
