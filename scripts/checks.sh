@@ -18,16 +18,19 @@ declare -A commands=(
   [layout_pipe]="$openroad scripts/layout_figures.py build/lpm_pipe/6_final.odb"
   [layout_top]="$openroad scripts/layout_figures.py build/celaeno_lpm/6_final.odb"
   [flat_timing]="scripts/flat_sta.sh flat_timing"
+  [flat_functional]="scripts/flat_sta.sh flat_functional"
   [flat_clock]="scripts/flat_sta.sh flat_clock"
   [bist_active_paths]="scripts/flat_sta.sh bist_paths"
   [scan_shift]="python3 scripts/scan_shift.py"
+  [scan_isolation]="python3 scripts/scan_isolation.py"
   [gatesim_bist]="python3 scripts/gatesim_bist.py"
   [drop_map]="$openroad scripts/drop_map.py $top $pipe build/celaeno_lpm/6_final.odb build/lpm_pipe/6_final.odb $out/drop_map.csv"
   [drop_timing]="env $drop FLAT_OUT=build/checks_drop scripts/flat_sta.sh flat_timing"
+  [drop_functional]="env $drop FLAT_OUT=build/checks_drop scripts/flat_sta.sh flat_functional"
   [drop_clock]="env $drop FLAT_OUT=build/checks_drop scripts/flat_sta.sh flat_clock"
 )
-order=(macro_power ir_drop_sum virus_activity layout_pipe layout_top flat_timing flat_clock
-       bist_active_paths scan_shift gatesim_bist drop_map drop_timing drop_clock)
+order=(macro_power ir_drop_sum virus_activity layout_pipe layout_top flat_timing flat_functional flat_clock
+       bist_active_paths scan_shift scan_isolation gatesim_bist drop_map drop_timing drop_functional drop_clock)
 [ $# -gt 0 ] && order=("$@")
 
 status=0

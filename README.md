@@ -214,6 +214,7 @@ run on the D1 build).
 | Virus activity | `scripts/virus_activity.py` | every bank read toggles its address pins and capture flops |
 | Layout figures | `scripts/layout_figures.py` | partition utilization 53%, SLVT at most 28%, channels at most 12 um |
 | Scan shift | `scripts/scan_shift.py` | every chain of the final netlists shifts, at most 800 flops a chain |
+| Scan isolation | `scripts/scan_isolation.py` | with `scan_en` low, toggling every `scan_in` port changes no register, macro word or output of the final netlists in the bench's smoke and BIST runs |
 | Gate-level BIST | `scripts/gatesim_bist.py` | the bench's BIST run on the final netlists, all 40 macros |
 | Drop map | `scripts/drop_map.py` | every instance of both levels has a VDD drop and a VSS rise in the sign-off runs' voltage maps |
 | Timing under drop | `scripts/flat_sta.sh flat_timing` and `flat_clock` with `FLAT_DROP_SCALE=1.25` | flat timing and clock with each instance's drop at 1.25 times the virus power as a delay derate (`scripts/drop_derate.tcl`) |
