@@ -62,38 +62,62 @@ set core_outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]
 
 # Pipe ports
+# In shift every port has the tester's 4000 ps outside, as the scan ports below.
+if {$sdc_mode eq "shift"} {
+  set pipe_outside 4000
+  set ring_port_outside 4000
+} else {
+  set pipe_outside 375
+  set ring_port_outside 1600
+}
 set pipe_inputs [get_ports {p*_req_valid p*_req_addr[*] p*_req_tag[*]}]
 set pipe_outputs [get_ports {p*_req_ready p*_rsp_valid p*_rsp_hop[*] p*_rsp_tag[*] p*_rsp_miss}]
-set_input_delay {*}$core_outside -max 375 $pipe_inputs
+set_input_delay {*}$core_outside -max $pipe_outside $pipe_inputs
 set_input_delay {*}$core_outside -min 0 $pipe_inputs
-set_output_delay {*}$core_outside -max 375 $pipe_outputs
+set_output_delay {*}$core_outside -max $pipe_outside $pipe_outputs
 set_output_delay {*}$core_outside -min 0 $pipe_outputs
 
 # Ring ports
-set_input_delay {*}$ring_outside -max 1600 [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay {*}$ring_outside -max $ring_port_outside [get_ports {ring_in_valid ring_in_data[*]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in_valid ring_in_data[*]}]
-set_output_delay {*}$ring_outside -max 1600 [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay {*}$ring_outside -max $ring_port_outside [get_ports {ring_out_valid ring_out_data[*]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # Scan ports
-# Chains 0 to 25 belong to core_clk and chain 26 to ring_clk. scan_en is held by case
-# analysis in every sign-off mode and only switches between shift and capture, so the flow
-# gives it the whole cycle.
+# Chains 0 to 25 belong to core_clk and chain 26 to ring_clk. The scan data ports carry
+# data only in shift, where the tester and the chip's wiring take 4000 ps of the 10 ns
+# cycle on either side. In func and bist, scan_en is low, so a scan flop's SI pin reaches
+# no register (scripts/scan_isolation.py on the final netlists), and the paths from a
+# scan_in port and into a scan_out port only keep their hold checks. The flow gives them
+# the whole core cycle and keeps their hold, so that their wires get no repeaters for setup.
 set core_scan_inputs {}
 set core_scan_outputs {}
 for {set chain 0} {$chain < 26} {incr chain} {
   lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
   lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core_outside -max 375 $core_scan_inputs
+set ring_scan_inputs [get_ports {scan_in[26]}]
+set ring_scan_outputs [get_ports {scan_out[26]}]
+switch $sdc_mode {
+  shift {set scan_outside 4000}
+  flow {set scan_outside 0}
+  default {set scan_outside 375}
+}
+set_input_delay {*}$core_outside -max $scan_outside $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
-set_output_delay {*}$core_outside -max 375 $core_scan_outputs
+set_output_delay {*}$core_outside -max $scan_outside $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
-set_input_delay {*}$ring_outside -max 375 [get_ports {scan_in[26]}]
-set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[26]}]
-set_output_delay {*}$ring_outside -max 375 [get_ports {scan_out[26]}]
-set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[26]}]
+set_input_delay {*}$ring_outside -max $scan_outside $ring_scan_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_scan_inputs
+set_output_delay {*}$ring_outside -max $scan_outside $ring_scan_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_scan_outputs
 set_input_delay {*}$core_outside 0 [get_ports scan_en]
+
+# Shift-only paths in func and bist: setup is checked in shift, hold stays checked here.
+if {$sdc_mode in {func bist}} {
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to [get_ports scan_out*]
+}
 
 # Resets
 # core_rst_n and ring_rst_n are asynchronous and each reaches only its own two-flop

@@ -320,6 +320,40 @@ chain) and one ``ring_clk`` chain. The chains are stitched
 by location in the physical flow. In ``shift`` mode both clocks run at
 100 MHz with ``scan_en`` held at 1.
 
+The scan data ports carry data only in ``shift``, and they are timed by mode
+at both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Mode
+     - ``scan_in``, ``scan_out``
+     - Reason
+   * - ``shift``
+     - 4,000 ps outside on either side, as every other port in this mode
+     - the tester places its edges and strobes to about 1 ns, and the
+       chip's pad (1 to 1.5 ns) and its wiring to the block take up to about
+       2.5 ns more, so the block keeps at least 2,000 ps of the 10,000 ps
+       cycle for its own path. This is an estimate for a tester, since the
+       chip is not specified.
+   * - ``func``, ``bist``
+     - setup is not checked (false path from ``scan_in`` and to
+       ``scan_out``), hold is checked with 0 ps outside
+     - ``scan_en`` is held low, so a scan flop's SI pin reaches no register,
+       and ``scan_out`` is read only in shift. ``scripts/scan_isolation.py``
+       shows on the final netlists that toggling every ``scan_in`` with
+       ``scan_en`` low changes no register. A clocked port keeps its hold
+       check.
+   * - flow
+     - 0 ps outside for setup, 0 ps for hold
+     - the flow's single constraint set times the scan wires within one core
+       cycle and repairs their hold, without repeaters for a setup budget
+       that no mode needs
+
+The top's ``pK_`` and ring ports keep their budgets in ``func`` and
+``bist`` and have 4,000 ps in ``shift``.
+
 Clocking
 --------
 
@@ -713,7 +747,9 @@ paths from the same pin do not pass.
      - 633
      - register to register across the top. The partition keeps 200 ps for
        its register, output inverter and edge buffer, and the top gets the
-       rest of the cycle for wire
+       rest of the cycle for wire. The scan ports have this budget in the
+       flow and the timing model. In ``func`` and ``bist`` sign-off only
+       their hold is checked, as at the top
    * - ``core_rst_n``, ``upd_valid``
      - 483
      - these enter the next-state logic of the ready and result-valid

@@ -19,12 +19,28 @@ sdc = ["constraints/celaeno_lpm_shift.sdc"]
 name = "bist"
 sdc = ["constraints/celaeno_lpm_bist.sdc"]
 
-# Ports that the specification gives no budget: scan in every mode, and the pipe and ring
-# ports in shift. They get the pipe ports' budget, driver and load.
+# Ports that the specification gives no budget
+# The scan data ports keep the pipe ports' budget, driver and load in func and bist, where
+# their setup is excepted and only hold is timed. The clocks, resets and scan_en have the
+# same driver. In shift, every port has the tester's 4000 ps outside.
 [[timing.port]]
-name = "*"
+name = "scan_*"
+modes = ["func", "bist"]
 input_ns = [0.0, 0.375]
 output_ns = [0.0, 0.375]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["func", "bist"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 

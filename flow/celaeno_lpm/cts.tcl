@@ -4,17 +4,9 @@ source flow/scripts/supplies.tcl
 source flow/scripts/clock_tree.tcl
 source flow/scripts/report.tcl
 source flow/celaeno_lpm/clock_branches.tcl
-source flow/celaeno_lpm/scan_feeds.tcl
 load_stage [file join $out 4_place.odb]
 
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
-estimate_parasitics -placement
-
-# Scan feeds
-# The long wires from the south edge's scan ports to the northern partitions' scan pins
-# get repeater chains of their own (scan_feeds.tcl), ahead of the repair after the tree;
-# the legalisation below places them.
-build_scan_feeds
 estimate_parasitics -placement
 
 # Clock gates
