@@ -50,9 +50,10 @@ check or a sign-off check. A row whose test does not pass yet says so.
        L1 write leaves one write-valid register.
      - ``core_reset`` (reset in each cycle around an L1 write, then the four
        copies compared through lookups); the netlist check that each reset
-       synchronizer drives only its own stage is open, and
-       ``scripts/scan_shift.py`` found both reset synchronizers' second
-       stages on scan chains (``signoff/pending``)
+       synchronizer drives only its own stage is open. Both reset
+       synchronizers' stages are kept off the scan chains since commit
+       d55d813, and ``scripts/scan_shift.py`` has found them off the chains
+       since run S8 (again in the release 1.1 checks of run R20)
    * - DR-4
      - A node reset in mid-packet took payload for a header, which could
        decode as CLEAR or BIST START. An unknown command or a full FIFO did

@@ -9,16 +9,14 @@ export CLOCK_PERIOD_PS := 833
 # The top runs on 12 threads (the partition on 6): its detailed route is most of a run.
 THREADS := 12
 
-# Electrical repair puts repeaters on any wire longer than 150 um. The scan ports on the
-# south edge reach the southern partitions' pins over about 200 um, and one BUFx16 drove
-# that wire with a 333 ps slew and missed setup by 5.5 ps after global route (run R2).
+# Electrical repair puts repeaters on any wire longer than 150 um, such as the scan
+# wires from the south edge to the northern partitions' pins.
 export REPAIR_MAX_WIRE_UM := 150
-# The electrical repair before routing keeps 40% of slew margin. The partitions' scan_in
-# pins have a 100 ps limit in the partition's models, and in run R13 the detailed routes
-# put u_pipe2/scan_in[0] at 159.1 ps where the repair on the global route had met it; the
-# ECO's own slew repair then cut that wire with a BUFx2 that it timed with no wire behind
-# it (signoff/pending).
-export REPAIR_SLEW_MARGIN := 40
+# The electrical repair before routing keeps 30% of slew margin. On run R20's routes the
+# extracted slews of the 5,822 pins above 150 ps at SS lay up to 1.356 times their
+# global-route estimates (median 0.968), so a slew at 74% of its limit can reach it; the
+# timing ECO mends the rest on the extracted routes.
+export REPAIR_SLEW_MARGIN := 30
 
 # Partition abstract
 # The top places lpm_pipe from an abstract of the partition's database named by
@@ -95,7 +93,7 @@ export MAX_ROUTING_LAYER := M7
 export CLOCK_PORT := core_clk
 export CLOCK_PORTS := core_clk ring_clk
 CTS_TCL := flow/celaeno_lpm/cts.tcl
-CTS_INPUTS := flow/celaeno_lpm/clock_branches.tcl flow/celaeno_lpm/scan_feeds.tcl
+CTS_INPUTS := flow/celaeno_lpm/clock_branches.tcl
 export CLOCK_GATE_SINKS := 13
 export CLOCK_MACRO_LEVELS := 2
 export MIN_CLOCK_ROUTING_LAYER := M4
@@ -126,14 +124,6 @@ export CLOCK_BRANCH_TOLERANCE_PS := 4
 # The top's own chains are cut by clock domain after the first placement.
 export SCAN_STITCH_TCL := flow/celaeno_lpm/scan_stitch.tcl
 export SCAN_CHAINS := 10
-# The scan wires between the south edge and the northern partitions' pins (about 215 um)
-# get repeater chains of their own in the tree stage (flow/celaeno_lpm/scan_feeds.tcl).
-# With two BUFx12f about 100 um apart, scan_in[10] took 216 ps from its port to
-# u_pipe2/scan_in[2] at SS and missed setup by 1.3 ps in sign-off S24. At 32 ohm and
-# 0.17 fF a micron, a 50 um step leaves a BUFx6f about 10 fF to drive, some 25 ps a stage.
-export SCAN_FEED_MIN_UM := 120
-export SCAN_FEED_STEP_UM := 50
-export SCAN_FEED_BUFFER := BUFx6f_ASAP7_75t_L
 
 # Pictures
 # The M8 and M9 straps cover the whole die, so the placed picture leaves the grid out,
@@ -149,6 +139,14 @@ IMAGE_PLACE_WIDTH := 1400
 # about 33 ps (run D1: -24.7 ps with the drop, +8.8 ps without).
 export SETUP_MARGIN_PS := 45
 export ECO_SETUP_MARGIN_PS := 40
+
+# The timing ECO routes only the nets that it changed, with the other nets of the cells on
+# them, and estimates the changed nets from placement while every other net keeps its
+# extracted parasitics. Its own route moves the hold of untouched endpoints by a few ps at
+# most (runs/r21_incremental_eco.rst), so it keeps 3 ps of hold on top of the
+# constraints' 8 ps of uncertainty, and the stage's 10% of slew.
+export TOP_ECO_HOLD_MARGIN_PS := 3
+export TOP_ECO_SLEW_MARGIN_PCT := 10
 export HOLD_MARGIN_PS := 5
 export ROUTE_HOLD_MARGIN_PS := 8
 

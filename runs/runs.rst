@@ -1193,3 +1193,43 @@ cells without macros. Each run has a record beside this table.
      - 0
      - SIGNOFF PASS
      - :doc:`r20_release_run`
+   * - K2
+     - both
+     - own check, scan isolation on release 1.1's netlists
+     - 
+     - 
+     - 
+     - 
+     - 
+     - PASS, 17,789 register bits over 11,848 cycles
+     - :doc:`k2_scan_isolation`
+   * - E1
+     - celaeno_lpm
+     - timing ECO trial on R20's routes, incremental route
+     - 
+     - 
+     - 
+     - 
+     - 428
+     - 25 hold buffers, 48 new or resized cells
+     - :doc:`r21_incremental_eco`
+   * - E2
+     - celaeno_lpm
+     - timing ECO trial, setup repair with buffering
+     - 
+     - 
+     - 
+     - 
+     - 
+     - stopped, RSZ-0074
+     - :doc:`r21_incremental_eco`
+   * - E3
+     - celaeno_lpm
+     - timing ECO trial, as E2 with new guides
+     - 
+     - 
+     - 
+     - 
+     - 
+     - stopped, RSZ-0074
+     - :doc:`r21_incremental_eco`

@@ -12,20 +12,14 @@
 # the extracted routes of run R7 still read hold -30.1 ps at FF on 435 inputs of the two
 # southern partitions, which the two passes closed on the ECO's parasitics.
 set ::eco_hold_buffer BUFx2_ASAP7_75t_L
-# The top's ECO keeps 18 ps of hold in place of the stage's 8, because the route after
-# the ECO starts again from new guides and moves the inputs' hold: by up to 11 ps at FF
-# in runs R4 to R6, and by 14.3 ps at p3_req_addr[9] in run R11, which the ECO had left
-# at its margin of 12 ps and the final database read at -2.3 ps.
-set ::env(ECO_HOLD_MARGIN_PS) 18
-
-# For the same reason the slew repair keeps 25% in place of the stage's 10%: in run R11
-# the new route put 31 pins of one 120-load net (net7368, a BUFx24) at up to 352 ps,
-# against 320 ps, after the ECO had found it within 10% of the limit.
+# The top's ECO keeps ECO_HOLD_MARGIN_PS of hold and ECO_SLEW_MARGIN_PCT of slew, as
+# derived in the settings, against what its own incremental route moves.
+set ::env(ECO_HOLD_MARGIN_PS) $::env(TOP_ECO_HOLD_MARGIN_PS)
 rename repair_design repair_design_stage
 proc repair_design {args} {
   set index [lsearch $args -slew_margin]
   if {$index >= 0} {
-    lset args [expr {$index + 1}] 25
+    lset args [expr {$index + 1}] $::env(TOP_ECO_SLEW_MARGIN_PCT)
   }
   repair_design_stage {*}$args
 }
@@ -67,16 +61,13 @@ proc eco_mend_hold {} {
   utl::info FLW 35 "$count ECO hold buffers inserted by name"
 }
 
-# Setup margin
-# The route of the whole top after the ECO moves setup too: in run R13 the ECO found no
-# setup miss on the extracted routes (+0.5 ps), and the new route put scan_in[10] into
-# u_pipe2/scan_in[2] at -7.5 ps. The top's ECO keeps ECO_SETUP_MARGIN_PS of setup.
-# The setup repair only resizes and swaps threshold voltages. In run R17 it rebuffered
-# nets of the banks' capture flops, whose new nets have no extracted parasitics, and the
-# incremental global route then stopped the stage with RSZ-0074 ("Failed to build tree
-# from global routes ... found route to 1 pins, expected 10") on
-# u_spine.g_bank[1].u_bank.captured_word[103]_reg/QN. Resizing and swaps keep every net as
-# it is, so its extracted parasitics stay valid.
+# Setup margin and repair
+# The top's ECO keeps ECO_SETUP_MARGIN_PS of setup for the static drop. Its setup repair
+# only resizes and swaps threshold voltages. Rebuffering stops the stage with RSZ-0074
+# ("Failed to build tree from global routes ... found route to 1 pins, expected 10") on
+# u_spine.g_bank[1].u_bank.captured_word[103]_reg/QN (run R17), also with the guides
+# made again by a whole global route before the repair and with estimates from placement
+# for the changed nets.
 rename repair_timing repair_timing_stage
 proc repair_timing {args} {
   set index [lsearch $args -setup_margin]
@@ -91,20 +82,10 @@ proc repair_timing {args} {
   }
 }
 # Legalisation and detailed route of the ECO
-# The ECO's incremental detailed route stopped with DRT-1231, a pin without an access
-# point, in its second pass (run R7): first on
-# u_spine.g_bank[5].u_bank.captured_suffix[17]_reg/SE, again there after the wires of the
-# 998 cells beside new or resized ones had been destroyed too, and then, in a second
-# attempt with that cell's nets destroyed, on cmd_l1_data[16]_reg/SE. Each was a scan
-# flop's pin on a net that the ECO had not touched, whose old wire stayed. The route of
-# the whole top from its guides never met the error (runs R4, R7). So the ECO now routes
-# the whole top again: every wire but the supplies' is destroyed, the stored access points
-# are cleared, and a whole global route makes the guides before the detailed route, as in
-# the route stage. The new and resized cells are legalised with one site of padding on
-# either side, so that none abuts an untouched cell, since the router chooses each cell's
-# access points together with those of the cells that abut it. Should the route still
-# stop on DRT-1231, the named pin's cell loses the wires of all its nets and the route
-# runs again, at most five times. Any other error stops the stage.
+# The new and resized cells are legalised with one site of padding on either side, so
+# that none abuts an untouched cell. The router chooses each cell's access points together
+# with those of the cells that abut it, and an untouched cell whose neighbour changed can
+# lose the access point that its kept wire uses (DRT-1231).
 rename detailed_placement detailed_placement_once
 proc detailed_placement {args} {
   global changed
@@ -114,8 +95,14 @@ proc detailed_placement {args} {
   detailed_placement_once {*}$args
 }
 
+# Should the route still stop on DRT-1231, the named pin's cell loses the wires of all its
+# nets and the route runs again, twice at most. Should it stop so a third time, or end
+# with violations, the ECO falls back to routing the whole top again from new guides, as
+# the route stage does: in a trial on run R20's routes the incremental route stopped on
+# DRT-1231 at u_spine.g_pipe[0].u_fifo.entry_suffix[4]_reg/SE, and after that cell's nets
+# were ripped up it ended with 428 violations in the dense middle of the spine.
 rename detailed_route detailed_route_once
-proc detailed_route {args} {
+proc detailed_route_whole {args} {
   set block [ord::get_db_block]
   set count 0
   foreach net [$block getNets] {
@@ -124,25 +111,51 @@ proc detailed_route {args} {
       incr count
     }
   }
-  # The access points that the first detailed route stored are cleared, and the guides
-  # are made again by a whole global route on the legalised ECO placement, so that the
-  # detailed route starts from the state that the route stage starts from.
   foreach iterm [$block getITerms] {
     $iterm clearPrefAccessPoints
   }
-  utl::info FLW 38 "ECO: the wires of all $count routed nets destroyed and their access points cleared, to be routed again from new guides"
+  utl::warn FLW 38 "ECO: the incremental route failed; the wires of all $count routed nets destroyed and their access points cleared, to be routed again from new guides"
   set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
   global_route -congestion_report_file [file join $::reports 6_3_eco_congestion_full.rpt] -verbose
+  detailed_route_once {*}$args
+}
+
+proc drc_count {args} {
+  set report [lindex $args [expr {[lsearch $args -output_drc] + 1}]]
+  set count 0
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    if {[string match "*violation type*" $line]} {
+      incr count
+    }
+  }
+  close $channel
+  return $count
+}
+
+proc detailed_route {args} {
+  set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route_once {*}$args} message]
     set text [utl::teeStringEnd]
     if {!$failed} {
+      set violations [drc_count {*}$args]
+      if {$violations == 0} {
+        utl::info FLW 41 "ECO: the incremental route ended clean on attempt $attempt"
+        return
+      }
+      utl::warn FLW 42 "ECO: the incremental route ended with $violations violations"
+      detailed_route_whole {*}$args
       return
     }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-    if {$message ne "DRT-1231" || ![llength $pins] || $attempt >= 5} {
+    if {$message ne "DRT-1231" || ![llength $pins]} {
       error $message
+    }
+    if {$attempt >= 3} {
+      detailed_route_whole {*}$args
+      return
     }
     foreach {line pin} $pins {
       # The message gives the name as the database holds it, brackets escaped.

@@ -1,20 +1,16 @@
 # The top's final stage: the shared one, after a hold mend by Vt swap
-# The route after the timing ECO moves the hold of the southern partitions' inputs by up
-# to 12 ps at FF (run R8: from +8.3 ps on the ECO's parasitics to -0.0 ps on the routes),
-# and any further ECO that places cells routes the top again. A swap to a slower flavor
-# of the same cell needs no routing, so the last hold misses are mended so, on the
-# extracted routes: flow/celaeno_lpm/hold_swap.tcl, in a session of its own, lists the
-# swaps, and they are applied here before fill.
+# The timing ECO repairs hold on its own parasitics, which its incremental route can still
+# move by a few ps. A swap to a slower flavor of the same cell needs no routing, so the
+# last hold misses are mended so, on the extracted routes: flow/celaeno_lpm/hold_swap.tcl,
+# in a session of its own, lists the swaps, and they are applied here before fill.
 set ::env(HOLD_SWAP_MARGIN_PS) 5
 set ::env(HOLD_SWAP_SETUP_MARGIN_PS) 10
-# The branch trim stops where setup out of a partition would fall under 1 ps, as this
-# session and the top's sign-off read it through the partition's timing model. The
-# binding path is u_pipe2's long scan wire from dreq_suffix[7]_reg to scan_out[9], which
-# trades against the scan wire from scan_in[10] into the same partition. With 5 ps the
-# trim stopped at +6.9 ps there (sign-off S28), where flat timing with the drop read
-# +11.5 ps on scan_out[9] and -2.9 ps on scan_in[10] (run D4); one more step of about
-# 5 ps evens the two.
-set ::env(BRANCH_TRIM_SETUP_MARGIN_PS) 1
+# The branch trim stops where setup out of a partition would fall under 20 ps, as this
+# session reads it through the partition's timing model. With the scan data paths timed in
+# shift alone, the paths out of a partition that bind are functional, and those lost up
+# to 15 ps under the static drop at 1.25 times the virus power (run D6: +41.5 ps flat
+# between the levels, +26.6 ps with the drop).
+set ::env(BRANCH_TRIM_SETUP_MARGIN_PS) 20
 exec openroad -no_init -no_splash -exit -threads [ord::thread_count] \
   flow/celaeno_lpm/hold_swap.tcl >@ stdout 2>@ stderr
 

@@ -1,0 +1,108 @@
+E1 to E3: the top's timing ECO routed incrementally
+===================================================
+
+In release 1.1 the top's timing ECO added 4,043 hold buffers (run R20), 11%
+of the top's 36,015 cells, although the extracted routes before it missed
+hold at FF by only 2.7 ps on a few endpoints. The ECO kept 18 ps of hold
+margin because it routed the whole top again from new guides after the
+repair, and that route moved hold by up to 14.3 ps (run R11). It routed the
+whole top because its incremental route had stopped on DRT-1231, a pin
+without an access point, on scan flops whose cells it had not changed (run
+R7). Of the top's 6,867 hold buffers in release 1.1, 5,856 feed only scan
+data (``scripts/recovery_figures.py``).
+
+Trials on release 1.1's routes
+------------------------------
+
+Each trial ran the ECO stage on run R20's ``6_2_route.odb`` and its
+extracted parasitics in a folder of its own, with 3 ps of hold margin and
+10% of slew margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Run
+     - ECO
+     - Result
+   * - E1
+     - changed nets estimated from placement, the rest extracted; setup
+       repair by sizing and Vt swaps; the changed cells' nets and the other
+       nets of every cell on them routed again (1,036 nets, 1,224 with the
+       nets that the repair left without wires)
+     - 25 hold buffers (32 endpoints under 3 ps), 48 new or resized cells
+       and 88 Vt swaps in place. The detailed route stopped on DRT-1231 at
+       ``u_spine.g_pipe[0].u_fifo.entry_suffix[4]_reg/SE``, whose nets were
+       not on the list that was ripped up; after that cell's five nets were
+       ripped up too, it ended after 20 passes with 428 violations in the
+       dense middle of the spine (226 end-of-line keep-out, 60 shorts).
+       32 minutes on 8 threads
+   * - E2
+     - as E1, with buffering allowed in the setup repair
+     - stopped in the repair with RSZ-0074 on
+       ``u_spine.g_bank[1].u_bank.captured_word[103]_reg/QN``, as in run R17
+   * - E3
+     - as E2, after a whole global route that made the guides again
+     - stopped with the same RSZ-0074
+   * - (trial)
+     - global routes as the source of the estimates
+     - stopped at once in the slew repair with RSZ-0074 on ``net7436``: the
+       guides kept after detailed routing do not reach every pin
+
+With placement as the source, the repair estimates only the nets that it
+changes, and every other net keeps its extracted parasitics. The 281 driver
+pins that the SPEF leaves unannotated were the same 281 after the repair
+(unconnected outputs of clock loads and the partitions' ``ctl_bist_busy``),
+so every new net had parasitics before the next repair step read it. The
+setup repair stays on sizing and Vt swaps.
+
+How far the ECO's own route moves the rest
+------------------------------------------
+
+The endpoints of E1's routes, extracted, against R20's routes before the
+ECO, over every endpoint of the top with less than 30 ps of hold (9,160)
+or 100 ps of setup (819), and every pin whose slew was over 100 ps at SS
+(20,508):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Change after the ECO's route
+     - Incremental route (E1)
+     - Whole top routed again (R11, R14)
+   * - Hold, 1% and 0.1% of endpoints
+     - -0.44 ps, -1.06 ps
+     -
+   * - Hold, worst two endpoints
+     - -6.87 ps (``u_spine.g_pipe[3].u_fifo.entry_bucket[108]_reg/SI``),
+       -2.80 ps
+     - -14.3 ps (``p3_req_addr[9]``, R11)
+   * - Setup, worst
+     - -6.1 ps (``u_spine.g_pipe[3].u_fifo.read_select[*]_reg/D``, 48 to 55 ps
+       left)
+     - -7.5 ps (``scan_in[10]``, R13)
+   * - Slew ratio, 99.9% and worst
+     - 1.047, 1.066
+     - 1.10 (``net7368``, R11)
+
+So the top's ECO keeps 3 ps of hold above the constraints' 8 ps of
+uncertainty, which covers every endpoint but one, and the final stage's Vt
+swaps mend what is left on the extracted routes. The stage's 10% of slew
+margin covers a ratio of 1.11. Before routing, the global-route estimates
+of R20 read the 5,822 pins over 150 ps up to 1.356 times low (median
+0.968), which needs 26% of margin; the flow keeps 30% there, in place of 40%.
+
+DRT-1231
+--------
+
+The pins that lose their access point belong to cells that the ECO did not
+change, on nets that it routed again, while the other nets of the same cell
+kept their wires. The router picks a cell's access points together, so the
+kept wires can leave the new net's pin no access. E1 ripped up the other
+nets of every cell on a changed net, yet stopped on a flop none of whose
+nets was on that list. The repair had left 188 more nets without wires,
+beyond the nets of the changed cells, and the flow now counts every net
+without a wire as changed. Should the incremental route still stop on
+DRT-1231 a third time, or end with violations, the ECO routes the whole
+top again from new guides as release 1.1 did.

@@ -111,19 +111,50 @@ misses setup under the static drop at 1.25 times the virus power by
 24.7 ps (D1), and its views' timing models have the same double-counted
 output load.
 
+## After release 1.1
+
+Main holds changes towards release 1.2 that no release run has made yet:
+
+- the scan data ports are timed by mode (`doc/specification.rst`, Scan):
+  4,000 ps outside in `shift`, and in `func` and `bist` only their hold,
+  with a setup exception from `scan_in` and to `scan_out` whose proof is
+  `scripts/scan_isolation.py` (run K2 on release 1.1's netlists: no
+  register follows `scan_in` with `scan_en` low). The flow gives these
+  paths the whole core cycle, and the scan feeds are gone;
+- the top's timing ECO estimates the nets that it changes from placement
+  and keeps every other net's extracted parasitics, routes only what it
+  changed, and keeps 3 ps of hold margin and 10% of slew margin in place of
+  18 ps and 25%, derived from how far its own route moved release 1.1's
+  routes (trial E1: hold of the 9,160 endpoints under 30 ps moved by at
+  most 1.06 ps for all but two, slew by a ratio of at most 1.066). On
+  release 1.1's routes it added 25 hold buffers where the release's ECO
+  added 4,043. The incremental route still met DRT-1231 there and then
+  ended with 428 violations, so the ECO falls back to routing the whole
+  top as before when that happens (`runs/r21_incremental_eco.rst`);
+- the slew margin before routing is 30% in place of 40%, and the branch
+  trim keeps 20 ps of setup out of a partition in place of 1 ps;
+- an own check compares the hand-off models with the abstract and the
+  read-backs with sign-off, and the shift view's constraints resolve their
+  budgets with the clock gates' test pins held at 0 (6.3 ps of setup in
+  the partition's shift read-back);
+- `scripts/recovery_figures.py` and `scripts/flat_functional.tcl` give the
+  area, power and functional timing figures of a build. On release 1.1,
+  5,856 of the top's 6,867 hold buffers feed only scan data, and the worst
+  functional setup reads +33.5 ps flat and +3.1 ps with the drop, against
+  +9.2 ps and +0.2 ps over all paths.
+
 Still open at release 1.1:
 
-- no own check compares the views' timing models with the partition
-  abstract or with sign-off: the views' read-back reports slack without
-  judging it, and the double-counted output load was found by reading that
-  report against S31;
+- no own check compared the views' timing models with the partition
+  abstract or with sign-off (closed on main by `scripts/views_check.py`);
 - the margins under the drop are thin and come from one place: the scan
   wires of about 290 um between the south edge and `u_pipe2` bound setup
   into that partition (+0.2 ps with the drop, D6) and out of it (+1.2 ps,
   S31). The partition's three hold buffers on each scan input (about 90 ps
   at SS) are part of it. A re-route can move these figures by a few ps;
   the next step is at the wire (a retiming flop or a shorter route), not
-  more clock skew;
+  more clock skew. These are scan shift paths, which main times in `shift` alone;
+  the worst functional setup with the drop is +3.1 ps inside the top;
 - at the top, control mutant 92 (`rtl/lpm_bist.sv:74` in `u_pipe3`'s
   engine, `bist_active_q` stuck at 1 in an idle engine's end-of-run term)
   survives the bench; the bar (70%) is met with 19 of 20. A k-induction
@@ -133,9 +164,8 @@ Still open at release 1.1:
   reset of one cycle, outside the interface, can leave the partition
   engines running with the sequencer idle, and a later BIST result can then
   show that stray run's failure;
-- the timing ECO's slew repair still takes its own new nets as wires of no
-  load, because it repairs on the extracted SPEF; the 40% slew margin before
-  routing keeps it from cutting long wires, but the cause stays;
+- the timing ECO's slew repair took its own new nets as wires of no load
+  (closed on main: the changed nets are estimated from placement);
 - the figures through a macro rest on typical-only fakeram models with 10%
   of derate, and the IR and power figures on the specification's macro
   power estimates (`doc/integration.rst`).
@@ -177,7 +207,7 @@ Other targets:
 |---|---|
 | `make lpm_pipe-route`, `make celaeno_lpm-route` | a level's flow through routing, fill and GDS (also `-synth`, `-floorplan`, `-pdn`, `-place`, `-cts`); the top first builds the partition and its abstract |
 | `make signoff` | both levels' flows, both whole sign-off runs and the project's own checks (several hours); `RECORD=--record` writes the figures to `runs/signoff.csv` |
-| `make views` | the hand-off views of both levels (GDS, LEF, SS and FF Liberty with the derates' loss on each input, SPEF, netlists with and without supplies, each mode's SDC), each read back by a tool that uses it |
+| `make views` | the hand-off views of both levels (GDS, LEF, SS and FF Liberty with the derates' loss on each input, SPEF, netlists with and without supplies, each mode's SDC), each read back by a tool that uses it, then the hand-off model check (`make views-check` runs that check alone) |
 | `make vectors` | the virus workload's port values, one line per `core_clk` edge of the power window, in `build/vectors/virus_ports.txt` (format in `doc/integration.rst`) |
 | `make checks` | the project's own checks on the sign-off runs (`scripts/checks.sh`) |
 | `make script-tests` | each own check on a bad input, which it must reject |
@@ -207,6 +237,7 @@ run on the D1 build).
 | Check | Script | Target |
 |---|---|---|
 | Flat timing | `scripts/flat_sta.sh flat_timing` | setup and hold over both levels' final netlists with each copy's SPEF, every mode, SS and FF |
+| Flat functional timing | `scripts/flat_sta.sh flat_functional` | setup and hold over functional paths alone (scan data paths cut), by region, in `func` and `bist`, SS and FF, also with the drop |
 | Flat clock | `scripts/flat_sta.sh flat_clock` | insertion at most 595 ps and skew at most 100 ps from `core_clk` to every register and macro clock pin |
 | BIST-active paths | `scripts/flat_sta.sh bist_paths` | every path from a BIST-active register timed in `func` |
 | IR sum | `scripts/ir_sum.py` | the top's drop at each partition's pins plus the partition's own, at most 2.4% |
@@ -217,6 +248,7 @@ run on the D1 build).
 | Scan isolation | `scripts/scan_isolation.py` | with `scan_en` low, toggling every `scan_in` port changes no register, macro word or output of the final netlists in the bench's smoke and BIST runs |
 | Gate-level BIST | `scripts/gatesim_bist.py` | the bench's BIST run on the final netlists, all 40 macros |
 | Drop map | `scripts/drop_map.py` | every instance of both levels has a VDD drop and a VSS rise in the sign-off runs' voltage maps |
+| Hand-off models | `scripts/views_check.py`, run by `make views` | the partition's slow and fast models equal the abstract that the top is signed off with, to 0.01 ps on every table value, and each level's read-back slack equals its sign-off's, to 1 ps |
 | Timing under drop | `scripts/flat_sta.sh flat_timing` and `flat_clock` with `FLAT_DROP_SCALE=1.25` | flat timing and clock with each instance's drop at 1.25 times the virus power as a delay derate (`scripts/drop_derate.tcl`) |
 
 ## Repository
