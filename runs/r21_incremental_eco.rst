@@ -106,3 +106,42 @@ beyond the nets of the changed cells, and the flow now counts every net
 without a wire as changed. Should the incremental route still stop on
 DRT-1231 a third time, or end with violations, the ECO routes the whole
 top again from new guides as release 1.1 did.
+
+Rebuild with scan ports by mode (runs T20, C18, R21)
+----------------------------------------------------
+
+The top was built again on commit be760e9's flow from the partition of run
+P17, whose timing ECO found nothing to change, so its database stood.
+Sign-off S32 of that partition under the new ``func`` and ``bist``
+constraints passed every check but ``record``, which reads the four new
+exceptions against the recorded run (8 against 4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Stage, top
+     - Release 1.1 (T19, C17, R20)
+     - This build (T20, C18, R21)
+     - Note
+   * - placement: cells, setup SS
+     - 27,509, +20.9 ps
+     - 27,456, +39.5 ps
+     - no scan feeds, scan wires at the whole core cycle
+   * - tree: cells, setup SS, hold FF
+     - 30,711, -4.0 ps, +4.9 ps
+     - 30,591, +11.4 ps, +5.0 ps
+     -
+   * - routes before the ECO: setup SS, hold FF
+     - +7.8 ps, -2.7 ps
+     - +3.6 ps, -4.6 ps (TNS -25.7 ps)
+     - 1,181 hold buffers at global route (R20: 1,132)
+   * - timing ECO
+     - 4,109 new or resized cells
+     - 150 new or resized cells, 43 hold buffers (124 endpoints under
+       3 ps), 1 Vt swap
+     -
+
+The ECO's incremental route (829 nets) stopped again on DRT-1231, at
+``u_control.u_registers.bist_macro_q[14]_reg/SE``. Every pin named so far
+is an SE or D pin of a scan flop that the ECO did not change.

@@ -1233,3 +1233,43 @@ cells without macros. Each run has a record beside this table.
      - 
      - stopped, RSZ-0074
      - :doc:`r21_incremental_eco`
+   * - S32
+     - lpm_pipe
+     - sign-off under scan ports by mode (P17's database)
+     - +5.6
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 28 passed, ``record`` fails on 8 exceptions against 4 recorded
+     - :doc:`r21_incremental_eco`
+   * - T20
+     - celaeno_lpm
+     - place
+     - +39.5
+     - 0
+     - +1.4 (FF)
+     - 
+     - 
+     - 27,456, 4,887.2
+     - :doc:`r21_incremental_eco`
+   * - C18
+     - celaeno_lpm
+     - cts
+     - +11.4
+     - 0
+     - +5.0 (FF)
+     - 
+     - 
+     - 30,591, 5,295.8
+     - :doc:`r21_incremental_eco`
+   * - R21
+     - celaeno_lpm
+     - route (timing ECO running at landing)
+     - +3.6
+     - 0
+     - -4.6 (FF)
+     - 0
+     - 0
+     - 30,591, 5,295.8 before the ECO
+     - :doc:`r21_incremental_eco`
