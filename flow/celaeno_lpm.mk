@@ -12,11 +12,14 @@ THREADS := 12
 # Electrical repair puts repeaters on any wire longer than 150 um, such as the scan
 # wires from the south edge to the northern partitions' pins.
 export REPAIR_MAX_WIRE_UM := 150
-# The electrical repair before routing keeps 30% of slew margin. On run R20's routes the
-# extracted slews of the 5,822 pins above 150 ps at SS lay up to 1.356 times their
-# global-route estimates (median 0.968), so a slew at 74% of its limit can reach it; the
-# timing ECO mends the rest on the extracted routes.
-export REPAIR_SLEW_MARGIN := 30
+# The electrical repair before routing keeps 40% of slew margin. The partitions' scan_in
+# pins have a 100 ps limit in the partition's models, and the detailed routes put a
+# single long wire to such a pin well over its global-route estimate: u_pipe2/scan_in[0]
+# at 159.1 ps in run R13, and u_pipe3/scan_in[1] at 114.9 ps with 30% of margin in run
+# R21 (85 um from a BUFx24 on the south edge), which the ECO's slew repair could not mend.
+# Over the 5,822 pins above 150 ps at SS the routes of run R20 read at most 1.356 times
+# the estimate, but those pins have the kit's own limits.
+export REPAIR_SLEW_MARGIN := 40
 
 # Partition abstract
 # The top places lpm_pipe from an abstract of the partition's database named by

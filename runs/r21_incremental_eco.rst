@@ -142,6 +142,47 @@ exceptions against the recorded run (8 against 4).
        3 ps), 1 Vt swap
      -
 
-The ECO's incremental route (829 nets) stopped again on DRT-1231, at
-``u_control.u_registers.bist_macro_q[14]_reg/SE``. Every pin named so far
-is an SE or D pin of a scan flop that the ECO did not change.
+The ECO's incremental route (829 nets) stopped once more on DRT-1231, at
+``u_control.u_registers.bist_macro_q[14]_reg/SE``. None of that flop's four
+signal nets was on the list to route: the router rips up nets beside the
+changed ones while it repairs, and this flop's pin then had no access
+point, since the incremental pin access covers fewer cells than a whole
+route's. After that cell's five nets were ripped up, the second attempt
+ended clean (``FLW-0041``), with no fallback to the whole top. The ECO stage
+took about 25 minutes, where release 1.1's took 30.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Final top
+     - Release 1.1 (R20)
+     - This build (R21)
+   * - placed cells
+     - 36,015
+     - 32,092 (-10.9%)
+   * - cell area
+     - 5,730.9 um2
+     - 5,420.1 um2 (-5.4%)
+   * - setup SS, hold FF (flow's constraints)
+     - +1.2 ps, +1.8 ps
+     - +26.7 ps, +5.0 ps
+   * - final hold swaps
+     - 57
+     - 109
+   * - routing violations
+     - 0
+     - 0
+   * - pins over their slew limit
+     - 0
+     - 1 (``u_pipe3/scan_in[1]``, 113.7 ps against 100 ps)
+
+The slew miss was already on the extracted routes before the ECO
+(114.9 ps). ``scan_in[13]`` reaches it through a BUFx24 on the south edge
+and 85 um of wire (18.4 fF) with no repeater. The ECO's slew repair found
+the violation and inserted nothing, and the final stage's slew swap to
+SLVT left it at 113.7 ps. Release 1.1 met it with 40% of slew margin before
+routing, so the flow keeps 40% again. The 30% came from pins above 150 ps,
+whose limits are the kit's, and missed the partitions' scan pins with their
+100 ps limit. This build therefore does not sign off, and the top must be
+built again with 40% before release 1.2.

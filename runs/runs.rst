@@ -1265,11 +1265,11 @@ cells without macros. Each run has a record beside this table.
      - :doc:`r21_incremental_eco`
    * - R21
      - celaeno_lpm
-     - route (timing ECO running at landing)
-     - +3.6
+     - route, eco and final (one slew miss at ``u_pipe3/scan_in[1]``)
+     - +26.7
      - 0
-     - -4.6 (FF)
+     - +5.0 (FF)
      - 0
      - 0
-     - 30,591, 5,295.8 before the ECO
+     - 32,092, 5,420.1
      - :doc:`r21_incremental_eco`

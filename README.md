@@ -131,8 +131,16 @@ Main holds changes towards release 1.2 that no release run has made yet:
   added 4,043. The incremental route still met DRT-1231 there and then
   ended with 428 violations, so the ECO falls back to routing the whole
   top as before when that happens (`runs/r21_incremental_eco.rst`);
-- the slew margin before routing is 30% in place of 40%, and the branch
-  trim keeps 20 ps of setup out of a partition in place of 1 ps;
+- the branch trim keeps 20 ps of setup out of a partition in place of
+  1 ps, since functional paths bind there now;
+- a build of the top on this flow (runs T20, C18, R21, with 30% of slew
+  margin before routing) has 32,092 cells and 5,420.1 um2 against 36,015
+  and 5,730.9 um2, setup +26.7 ps and hold +5.0 ps in the flow's own
+  timing. Its ECO added 43 hold buffers, and its incremental route ended
+  clean after one more DRT-1231. It misses the slew limit at one partition
+  pin (`u_pipe3/scan_in[1]`, 113.7 ps against 100 ps), which release 1.1's
+  40% margin met, so the flow keeps 40% and release 1.2 needs the top built
+  again (`runs/r21_incremental_eco.rst`);
 - an own check compares the hand-off models with the abstract and the
   read-backs with sign-off, and the shift view's constraints resolve their
   budgets with the clock gates' test pins held at 0 (6.3 ps of setup in
