@@ -96,6 +96,11 @@ of R20 read the 5,822 pins over 150 ps up to 1.356 times low (median
 DRT-1231
 --------
 
+A fourth trial (E4) cleared the stored access points of every pin of the
+top, kept every wire, and routed as E1. It stopped on DRT-1231 at the same
+pin, ``u_spine.g_pipe[0].u_fifo.entry_suffix[4]_reg/SE``, so the access
+points that the first route stored are not the cause.
+
 The pins that lose their access point belong to cells that the ECO did not
 change, on nets that it routed again, while the other nets of the same cell
 kept their wires. The router picks a cell's access points together, so the
@@ -186,3 +191,54 @@ routing, so the flow keeps 40% again. The 30% came from pins above 150 ps,
 whose limits are the kit's, and missed the partitions' scan pins with their
 100 ps limit. This build therefore does not sign off, and the top must be
 built again with 40% before release 1.2.
+
+Sign-off of R21 (S33)
+---------------------
+
+S33 ran every check of ``signoff/celaeno_lpm.toml`` on R21's database,
+without ``--record``. It failed four checks and passed 26:
+
+.. code-block:: text
+
+    FAIL  crossings    fail unlisted/func: 16 crossings with no [[crossing]] entry: scan_in[15]
+                       (asynchronous) to u_pipe3.scan_in[3] (core_clk)
+    FAIL  electrical   fail slew/func/SS: 1 pins over; worst u_pipe3/scan_in[1] 0.1137 ns (at most 0.1)
+    FAIL  levels       fail lpm_pipe: build/signoff/lpm_pipe/report.json says FAIL
+    FAIL  record       cell_area_um2 5420.1, recorded as 5730.9; exceptions 11, recorded as 9; ...
+
+The ``levels`` and ``record`` misses only report S32's ``record`` miss and
+the new figures, which a run with ``--record`` writes. The slew miss is the
+one above. The crossings miss is new. With a full setup false path, the
+crossing check takes each ``scan_in`` port that feeds a partition's
+``scan_in`` pin as an unclocked start point (16 pins, four per partition),
+although the port keeps its clocked hold check. The top's own chain heads
+were not named. A setup exception that keeps the paths bounded, for
+example a multicycle path of 12 ``core_clk`` cycles (the 10 ns shift
+period) with its hold held at the launch edge, would keep the port clocked.
+It is not tried yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Top, sign-off
+     - Release 1.1 (S31)
+     - R21 (S33)
+   * - placed cells, cell area
+     - 36,015, 5,730.9 um2
+     - 32,092, 5,420.1 um2
+   * - virus power, leakage
+     - 187.62 mW, 0.0619 mW
+     - 187.24 mW, 0.0607 mW
+   * - setup ``func`` SS, hold ``func`` FF
+     - +1.2 ps, +1.8 ps
+     - +26.7 ps, +4.9 ps
+   * - IR drop, clock slew at TT
+     - 0.877%, 45.4 ps
+     - 0.899%, 41.8 ps
+   * - DRC, LVS
+     - pass
+     - pass
+
+The own checks, the recovery figures by stage and the flat timing with the
+drop were not run on this build.

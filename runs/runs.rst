@@ -1273,3 +1273,13 @@ cells without macros. Each run has a record beside this table.
      - 0
      - 32,092, 5,420.1
      - :doc:`r21_incremental_eco`
+   * - S33
+     - celaeno_lpm
+     - sign-off of R21
+     - +26.7
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0
+     - FAIL: crossings (16 scan_in ports), electrical (1 pin), levels, record
+     - :doc:`r21_incremental_eco`

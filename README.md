@@ -140,7 +140,10 @@ Main holds changes towards release 1.2 that no release run has made yet:
   clean after one more DRT-1231. It misses the slew limit at one partition
   pin (`u_pipe3/scan_in[1]`, 113.7 ps against 100 ps), which release 1.1's
   40% margin met, so the flow keeps 40% and release 1.2 needs the top built
-  again (`runs/r21_incremental_eco.rst`);
+  again (`runs/r21_incremental_eco.rst`). Its sign-off S33 reads 187.24 mW
+  (release 1.1: 187.62 mW), setup +26.7 ps and hold +4.9 ps, and fails on
+  that pin and on `crossings`, which takes the 16 `scan_in` ports into the
+  partitions as unclocked under the full setup false path;
 - an own check compares the hand-off models with the abstract and the
   read-backs with sign-off, and the shift view's constraints resolve their
   budgets with the clock gates' test pins held at 0 (6.3 ps of setup in
