@@ -113,10 +113,15 @@ set_output_delay {*}$ring_outside -max $scan_outside $ring_scan_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_scan_outputs
 set_input_delay {*}$core_outside 0 [get_ports scan_en]
 
-# Shift-only paths in func and bist: setup is checked in shift, hold stays checked here.
+# Shift-only paths in func and bist
+# Setup of these paths is checked in shift. Here we move it out by 12 cycles, the tester's
+# 10 ns shift cycle, and keep hold at the launch edge. A false path would make the scan
+# inputs asynchronous to every register that they reach.
 if {$sdc_mode in {func bist}} {
-  set_false_path -setup -from [get_ports scan_in*]
-  set_false_path -setup -to [get_ports scan_out*]
+  set_multicycle_path -setup 12 -from [get_ports scan_in*]
+  set_multicycle_path -hold 11 -from [get_ports scan_in*]
+  set_multicycle_path -setup 12 -to [get_ports scan_out*]
+  set_multicycle_path -hold 11 -to [get_ports scan_out*]
 }
 
 # Resets
