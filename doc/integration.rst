@@ -122,8 +122,8 @@ least three cycles of its own clock (2.5 ns for ``core_clk``, 12 ns for
 both sides have seen a reset and both have been released (see "Resets" in
 :doc:`specification`).
 
-At power-up we assert both resets with both clocks running and release them
-in either order. The ring master then sends SET SEQUENCE, reads LAST_SEQ
+At power-up we hold both resets low together for at least three ``ring_clk``
+cycles, with both clocks running, and release them in either order. The ring master then sends SET SEQUENCE, reads LAST_SEQ
 back, runs BIST if wanted, loads the tables and sends ENABLE. The pipes
 stay not ready until that ENABLE.
 
@@ -263,7 +263,8 @@ POLL:
        banks)
    * - 0x04
      - BIST_MACRO
-     - the lowest failing macro of each engine, three bits each
+     - the lowest failing macro of each engine, 0 for an engine that passed,
+       three bits each
 
 LAST_SEQ moves only when the run has finished, so the master can also poll
 LAST_SEQ to see the end. The register map is in "Registers" in

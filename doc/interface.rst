@@ -11,7 +11,8 @@ Clocks, resets and cycles
 -------------------------
 
 ``core_clk`` runs at 1.2 GHz (833 ps) and ``ring_clk`` at 250 MHz. The two
-are asynchronous. Every port is sampled on, and changes after, the rising
+are asynchronous. Either clock may run slower, at any ratio to the other.
+Every port is sampled on, and changes after, the rising
 edge of its clock. A pipe transfer takes place at a rising edge of
 ``core_clk`` at which valid and ready are both high. When this page counts
 cycles, cycle 0 is the cycle that ends with the accepting edge, and "cycle
@@ -266,7 +267,7 @@ Ordering and shared resources
        that read the old entry has read the bucket before it changes
    * - ring commands during CLEAR, BIST or either reset
      - commands execute one at a time in their order of arrival; those
-       behind a CLEAR or BIST START wait in the command FIFO, and a packet
+       behind a CLEAR or BIST START wait in the 32-word command FIFO, and a packet
        that does not fit there is dropped (reason 2); see the reset sections
        for resets
 
@@ -385,8 +386,8 @@ After SET SEQUENCE the master reads LAST_SEQ back and sends the first
 sequenced command only when it shows the value set. Otherwise a lost SET
 SEQUENCE can let a later command run ahead of an earlier one, when LAST_SEQ
 happened to power up one below it. LAST_SEQ moves on the edge after which no
-reset can stop the command's last table write (one edge before the macro
-write of an L1 WRITE or the bank write of a BUCKET WRITE or INSTALL, the end
+reset can stop the command's last table write (one edge before the L1 macro
+write of an L1 WRITE or INSTALL, the bank write of a BUCKET WRITE, or the end
 of a CLEAR or BIST run). It therefore never shows a command that a reset
 could still stop, and a command that has moved it always lands.
 
@@ -452,7 +453,8 @@ Registers
        banks)
    * - 0x04
      - BIST_MACRO
-     - lowest failing macro of each engine: bits 2:0 partition 0, 5:3
+     - lowest failing macro of each engine, 0 for an engine that passed:
+       bits 2:0 partition 0, 5:3
        partition 1, 8:6 partition 2, 11:9 partition 3, 14:12 the banks
    * - 0x05
      - SEQ_ERRORS
@@ -485,7 +487,8 @@ result has not been presented is lost without a result. The request FIFOs,
 the reorder buffers, the command FIFO, the command being assembled or
 executed and the response queue are emptied. A command that had not
 completed is lost and LAST_SEQ does not move; an L1 write lands in all four
-copies or in none. Table contents and LAST_SEQ are kept. After release the
+copies or in none. An INSTALL stopped after its bucket write leaves the new
+bucket written. Table contents and LAST_SEQ are kept. After release the
 pipes stay not ready until an ENABLE executes.
 
 While the core domain is in reset, and until the command FIFO's reset has
@@ -493,7 +496,9 @@ completed after release (about three ``ring_clk`` cycles), the ring node
 drops packets addressed to this unit with reason 3. The reset reaches the
 ring side through a synchronizer, so a packet whose header arrives in the
 first two or three ``ring_clk`` cycles of a core reset can still be marked T
-and then be lost; LAST_SEQ shows the master that it did not execute. POLL is
+and then be lost, and a POLL pair that passes then can still carry a result
+queued before the reset, even when a short reset has already ended. LAST_SEQ
+shows the master that a lost command did not execute. POLL is
 still answered. The ring keeps forwarding throughout.
 
 Reset of the ring domain alone
@@ -514,8 +519,8 @@ complete in the core domain execute. Lookups continue.
 
 Each asynchronous FIFO is reset as a whole when either domain is: the side
 in reset holds a request to the other, and neither side reads or writes until
-both sides have seen the reset and both have been released, so no old word is
-read after any reset, however short.
+both sides have seen the reset and both have been released. No word is read
+twice, and none from before a reset is read once both sides have seen it.
 
 Partition ports
 ---------------

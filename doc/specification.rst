@@ -288,7 +288,8 @@ Each asynchronous FIFO is reset when either domain is. The side in reset
 latches a request that the other side must acknowledge through its
 synchronizers, and neither side reads or writes until both have been through
 reset and released. A core reset of three core cycles, shorter than one ring
-cycle, still empties both sides, and no old word is read afterwards.
+cycle, still empties both sides. No word is read twice, and none from before
+a reset is read once both sides have seen it.
 
 The behaviour at every port for each reset alone is given in
 :doc:`interface`.
@@ -338,13 +339,15 @@ at both levels.
        cycle for its own path. This is an estimate for a tester, since the
        chip is not specified.
    * - ``func``, ``bist``
-     - setup is not checked (false path from ``scan_in`` and to
-       ``scan_out``), hold is checked with 0 ps outside
+     - setup is checked 12 cycles out (a multicycle path from ``scan_in``
+       and to ``scan_out``), hold at the launch edge with 0 ps outside
      - ``scan_en`` is held low, so a scan flop's SI pin reaches no register,
        and ``scan_out`` is read only in shift. ``scripts/scan_isolation.py``
        shows on the final netlists that toggling every ``scan_in`` with
-       ``scan_en`` low changes no register. A clocked port keeps its hold
-       check.
+       ``scan_en`` low changes no register. Twelve cycles are the tester's
+       10 ns shift cycle. A multicycle path keeps the ports clocked, where
+       a false path would make them asynchronous inputs of every register
+       that they reach.
    * - flow
      - 0 ps outside for setup, 0 ps for hold
      - the flow's single constraint set times the scan wires within one core
