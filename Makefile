@@ -17,7 +17,7 @@ TARGETS := $(STAGES) views
 
 include flow/asap7.mk
 
-.PHONY: all ci ci-check model formal bench early kit FORCE $(LEVELS) \
+.PHONY: all ci ci-check x-check model formal bench early kit FORCE $(LEVELS) \
   $(foreach level,$(LEVELS),$(addprefix $(level)-,$(TARGETS)))
 
 all: $(LEVELS)
@@ -85,7 +85,11 @@ early: lpm_pipe-place
 ci-check: lpm_pipe-place
 	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py $(BUILD)/lpm_pipe/4_place.odb flow/lpm_pipe.mk
 
-ci: bench early ci-check
+# Four-state reset check in Icarus, both release orders
+x-check:
+	bash tests/x_check.sh
+
+ci: bench early ci-check x-check
 
 # Whole sign-off of both levels, the supply sensitivity of the signed-off netlists, then
 # the project's own checks. This takes hours and stays outside CI. RECORD=--record writes

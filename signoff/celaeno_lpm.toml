@@ -72,9 +72,9 @@ reason = "Gray pointers of the ring FIFOs, each into a two-flop synchronizer; sy
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.u_fifo_reset.ring_request_q*", "u_ring.u_fifo_reset.ring_ack_q*",
-        "u_ring.u_fifo_reset.core_request_q*", "u_ring.u_fifo_reset.core_ack_q*"]
-reason = "four-phase reset handshake between the two sides of the ring FIFOs"
+from = ["u_ring.u_fifo_reset.ring_hold_q*", "u_ring.u_fifo_reset.ring_request_q*", "u_ring.u_fifo_reset.ring_ack_q*",
+        "u_ring.u_fifo_reset.core_hold_q*", "u_ring.u_fifo_reset.core_request_q*", "u_ring.u_fifo_reset.core_ack_q*"]
+reason = "four-phase reset handshake between the two sides of the ring FIFOs, with each side's hold bit"
 
 [[crossing]]
 scheme = "qualified"

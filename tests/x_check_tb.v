@@ -4,8 +4,8 @@ module x_check_tb;
 
   reg core_clk = 1'b0;
   reg ring_clk = 1'b0;
-  reg core_rst_n = 1'b0;
-  reg ring_rst_n = 1'b0;
+  reg core_rst_n = 1'b1;
+  reg ring_rst_n = 1'b1;
   reg [3:0] req_valid = 4'b0000;
   reg [31:0] req_addr = 32'h0A01_8009;
   reg [11:0] req_tag = 12'h001;
@@ -73,18 +73,50 @@ module x_check_tb;
     .scan_out(scan_out)
   );
 
-  // checks start once both resets have been held long enough to act
+  // The outputs are judged from the first release on, through the second
+  // release and a READ of ID, with the two FIFO enables of the reset handshake.
   reg checking = 1'b0;
   integer unknown = 0;
   integer samples = 0;
 
+  // Reset times in ns, by default both low from 0 and the ring released first
+  real core_low_ns = 0.0;
+  real core_high_ns = 48.8;
+  real ring_low_ns = 0.0;
+  real ring_high_ns = 12.0;
+  integer found;
+
+  initial begin
+    found = $value$plusargs("core_low_ns=%f", core_low_ns);
+    found = $value$plusargs("core_high_ns=%f", core_high_ns);
+    found = $value$plusargs("ring_low_ns=%f", ring_low_ns);
+    found = $value$plusargs("ring_high_ns=%f", ring_high_ns);
+    fork
+      begin
+        #(core_low_ns) core_rst_n = 1'b0;
+        #(core_high_ns - core_low_ns) core_rst_n = 1'b1;
+      end
+      begin
+        #(ring_low_ns) ring_rst_n = 1'b0;
+        #(ring_high_ns - ring_low_ns) ring_rst_n = 1'b1;
+      end
+      begin
+        #(core_high_ns < ring_high_ns ? core_high_ns : ring_high_ns) checking = 1'b1;
+      end
+      begin
+        #(core_high_ns < ring_high_ns ? ring_high_ns : core_high_ns) run_traffic;
+      end
+    join
+  end
+
   always @(posedge core_clk) begin
     if (checking) begin
       samples = samples + 1;
-      if (^{req_ready, rsp_valid, scan_out} === 1'bx) begin
+      if (^{req_ready, rsp_valid, scan_out, dut.u_ring.core_fifo_active} === 1'bx) begin
         unknown = unknown + 1;
         if (unknown <= 5) begin
-          $display("unknown core output at %0.3f ns: ready %b rsp_valid %b scan_out %b", $realtime, req_ready, rsp_valid, scan_out);
+          $display("unknown core output at %0.3f ns: ready %b rsp_valid %b scan_out %b core_fifo_active %b", $realtime,
+                   req_ready, rsp_valid, scan_out, dut.u_ring.core_fifo_active);
         end
       end
     end
@@ -101,10 +133,11 @@ module x_check_tb;
       end
       answer_next = ring_out_data === 16'h8000;
     end
-    if (checking && ^ring_out_valid === 1'bx) begin
+    if (checking && ^{ring_out_valid, dut.u_ring.ring_fifo_active} === 1'bx) begin
       unknown = unknown + 1;
       if (unknown <= 5) begin
-        $display("unknown ring_out_valid at %0.3f ns", $realtime);
+        $display("unknown ring output at %0.3f ns: ring_out_valid %b ring_fifo_active %b", $realtime,
+                 ring_out_valid, dut.u_ring.ring_fifo_active);
       end
     end
   end
@@ -127,41 +160,35 @@ module x_check_tb;
     end
   endtask
 
-  // Resets are held for 12 ring cycles, long past both synchronizers, and
-  // the outputs are judged from there on, through release and a READ of ID.
+  // READ of ID, then POLLs until it is answered
   integer polls;
 
-  initial begin
-    repeat (12) @(negedge ring_clk);
-    checking = 1'b1;
-    ring_rst_n = 1'b1;
-    repeat (2) @(negedge ring_clk);
-    core_rst_n = 1'b1;
-    req_valid = 4'b1111;
-    send_idle(8);
-
-    // READ of ID, then POLLs until it is answered
-    send_word(16'h7000);
-    send_word(16'h0000);
-    send_idle(1);
-    for (polls = 0; polls < 20; polls = polls + 1) begin
-      send_word(16'h8001);
+  task run_traffic;
+    begin
+      req_valid = 4'b1111;
+      send_idle(8);
+      send_word(16'h7000);
       send_word(16'h0000);
-      send_word(16'h0000);
-      send_idle(2);
-    end
-    send_idle(8);
-    req_valid = 4'b0000;
-    repeat (100) @(posedge core_clk);
+      send_idle(1);
+      for (polls = 0; polls < 20; polls = polls + 1) begin
+        send_word(16'h8001);
+        send_word(16'h0000);
+        send_word(16'h0000);
+        send_idle(2);
+      end
+      send_idle(8);
+      req_valid = 4'b0000;
+      repeat (100) @(posedge core_clk);
 
-    if (unknown == 0 && samples > 300 && answered) begin
-      $display("X-CHECK PASS: control outputs known in %0d core cycles after reset", samples);
-    end else if (unknown == 0) begin
-      $display("X-CHECK FAIL: the READ of ID was not answered");
-    end else begin
-      $display("X-CHECK FAIL: %0d unknown samples in %0d core cycles", unknown, samples);
+      if (unknown == 0 && samples > 300 && answered) begin
+        $display("X-CHECK PASS: control outputs known in %0d core cycles after reset", samples);
+      end else if (unknown == 0) begin
+        $display("X-CHECK FAIL: the READ of ID was not answered");
+      end else begin
+        $display("X-CHECK FAIL: %0d unknown samples in %0d core cycles", unknown, samples);
+      end
+      $finish;
     end
-    $finish;
-  end
+  endtask
 
 endmodule

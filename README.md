@@ -208,9 +208,9 @@ The test command, which CI runs, is
     make ci
 
 It runs `signoff run signoff/celaeno_lpm.toml --only lock,design,bench,mutants,coverage`,
-the partition's flow through placement, the early sign-off of both levels
-and `scripts/check_floorplan.py` on the placed partition. It takes about 10
-minutes.
+the partition's flow through placement, the early sign-off of both levels,
+`scripts/check_floorplan.py` on the placed partition and the four-state
+reset check. It takes about 10 minutes.
 
 Other targets:
 
@@ -225,7 +225,7 @@ Other targets:
 | `make model` | the Murphi and Python models |
 | `make sensitivity` | the delay ratio of each cell class at 1, 2 and 3% less supply, from ngspice on the kit's transistor models at the signed-off netlists' slews and loads; fails when `flow/supply_sensitivity.csv` differs |
 | `make formal` | the proof that control mutant 92 changes no top-level port |
-| `bash tests/x_check.sh` | the four-state reset check in Icarus |
+| `make x-check` | the four-state reset check in Icarus (`tests/x_check.sh`), with both resets low together for three `ring_clk` cycles and then each release order; `make ci` and `make checks` run it too |
 
 Every stage writes under `build/` and reruns only when the content of its
 inputs changed.
@@ -243,7 +243,7 @@ platform of OpenROAD-flow-scripts is used where it lies (`$FLOW_HOME`).
 the specification, so the project holds them with its own scripts, each of
 which was seen to reject a bad input (run K1; the drop checks in
 `tests/scripts/drop_timing.sh` and `tests/scripts/supply_sensitivity.sh`,
-run on the D1 build).
+run on the D1 build, and the four-state check in `tests/scripts/x_check.sh`).
 
 | Check | Script | Target |
 |---|---|---|
@@ -258,6 +258,7 @@ run on the D1 build).
 | Scan shift | `scripts/scan_shift.py` | every chain of the final netlists shifts, at most 800 flops a chain |
 | Scan isolation | `scripts/scan_isolation.py` | with `scan_en` low, toggling every `scan_in` port changes no register, macro word or output of the final netlists in the bench's smoke and BIST runs |
 | Gate-level BIST | `scripts/gatesim_bist.py` | the bench's BIST run on the final netlists, all 40 macros |
+| Four-state reset | `tests/x_check.sh` | no control output (`pK_req_ready`, `pK_rsp_valid`, `scan_out`, `ring_out_valid`) or FIFO enable unknown in Icarus after both resets have been low together for three `ring_clk` cycles, in either release order, and a READ of ID answered |
 | Drop map | `scripts/drop_map.py` | every instance of both levels has a VDD drop and a VSS rise in the sign-off runs' voltage maps |
 | Hand-off models | `scripts/views_check.py`, run by `make views` | the partition's slow and fast models equal the abstract that the top is signed off with, to 0.01 ps on every table value, and each level's read-back slack equals its sign-off's, to 1 ps |
 | Timing under drop | `scripts/flat_sta.sh flat_timing` and `flat_clock` with `FLAT_DROP_SCALE=1.25` | flat timing and clock with each instance's drop at 1.25 times the virus power as a delay derate (`scripts/drop_derate.tcl`) |
