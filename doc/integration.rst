@@ -138,8 +138,9 @@ stay not ready until that ENABLE.
        at the same edge in the top and all four partitions, ``pK_req_ready``
        and ``pK_rsp_valid`` are low, and every lookup not yet answered is
        lost. Tables and LAST_SEQ are kept. The ring keeps forwarding, and
-       packets for this unit come back dropped with reason 3 until about
-       three ``ring_clk`` cycles after release. After release the pipes
+       packets for this unit come back dropped with reason 3 until the
+       command FIFO's reset has completed, a few cycles of both clocks
+       after release. After release the pipes
        stay not ready until ENABLE.
    * - ring
      - ``ring_out_valid`` is low while the node is in reset and after it,

@@ -394,7 +394,13 @@ could still stop, and a command that has moved it always lands.
 Execution
 ~~~~~~~~~
 
-Consumed commands execute one at a time, in order, including READ.
+Consumed commands execute one at a time, in order, including READ. A
+command that finds no earlier one executing starts one ``ring_clk`` cycle
+and four to five ``core_clk`` cycles after the ``ring_clk`` edge that
+samples its last word. The core side takes one word per ``core_clk`` cycle,
+so with ``core_clk`` slower than ``ring_clk`` a command of n words starts
+no earlier than the (n + 4)th ``core_clk`` edge after the ``ring_clk`` edge
+that follows its header.
 
 * L1 WRITE waits until every earlier bucket write has been written. It then
   takes one write slot on all four pipes and completes.
@@ -492,11 +498,17 @@ bucket written. Table contents and LAST_SEQ are kept. After release the
 pipes stay not ready until an ENABLE executes.
 
 While the core domain is in reset, and until the command FIFO's reset has
-completed after release (about three ``ring_clk`` cycles), the ring node
-drops packets addressed to this unit with reason 3. The reset reaches the
-ring side through a synchronizer, so a packet whose header arrives in the
-first two or three ``ring_clk`` cycles of a core reset can still be marked T
-and then be lost, and a POLL pair that passes then can still carry a result
+completed, the ring node drops packets addressed to this unit with reason 3.
+That reset completes at most five ``core_clk`` cycles plus three
+``ring_clk`` cycles after ``core_rst_n`` rises, or eight ``core_clk`` cycles
+plus six ``ring_clk`` cycles after it fell, whichever is later. A core reset
+that comes while the handshake of an earlier one still runs waits for it,
+and reason 3 then lasts up to eight ``core_clk`` cycles plus nine
+``ring_clk`` cycles after the later reset rises. The node takes packets
+again from the next ``ring_clk`` edge. The reset reaches the ring side
+through synchronizers, so a packet whose header arrives within five
+``core_clk`` cycles plus three ``ring_clk`` cycles of the fall of
+``core_rst_n`` can still be marked T and then be lost, and a POLL pair that passes then can still carry a result
 queued before the reset, even when a short reset has already ended. LAST_SEQ
 shows the master that a lost command did not execute. POLL is
 still answered. The ring keeps forwarding throughout.
@@ -508,9 +520,13 @@ The ring node leaves reset two or three ``ring_clk`` edges after
 ``ring_rst_n`` rises. While in reset it outputs idle words. After reset it
 discards input, and outputs idle, until it samples ``ring_in_valid`` low; the
 packet that starts after that idle word is handled normally, except that
-the command FIFO's own reset ends about three ``ring_clk`` cycles after the
-node's, and a packet addressed to this unit before then is dropped with
-reason 3. A packet that
+the command FIFO's own reset ends at most five ``ring_clk`` cycles plus
+three ``core_clk`` cycles after ``ring_rst_n`` rises, or eight ``ring_clk``
+cycles plus six ``core_clk`` cycles after it fell, whichever is later, and a
+packet addressed to this unit before then is dropped with reason 3. After a
+ring reset that comes while the handshake of an earlier one still runs, this
+takes up to eight ``ring_clk`` cycles plus nine ``core_clk`` cycles after the
+later reset rises. A packet that
 was passing or being consumed when the reset came is therefore lost whole,
 and the next unit never sees the tail of a packet as a new one. The command
 FIFO and the response queue are emptied on both sides, and a command whose
