@@ -45,14 +45,14 @@
     "seconds": 8,
     "plusargs": [
       "+test=smoke",
-      "+test=latency",
       "+test=throughput",
+      "+test=locality",
       "+test=virus",
       "+test=ordering",
       "+test=conflicts",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=bist",
+      "+test=reset_pairs",
       "+test=bist_fault",
       "+test=commands",
       "+test=drain"

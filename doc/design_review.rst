@@ -25,9 +25,10 @@ check or a sign-off check. A row whose test does not pass yet says so.
        them gave 0.977 to 0.994 lookups per cycle.
      - high
      - Credit reserved at acceptance and returned at decode when shallow.
-       FIFOs and credits 16 deep. Rule 2's bound became 70 cycles, the drain
-       wait 96 and the bench ceiling 80.
-     - ``conflicts`` (all pipes on one bank) with RTL assertions on FIFO
+       FIFOs and credits 16 deep (16-entry request pools since A-2). Rule
+       2's bound became 70 cycles, the drain wait 96 and the bench ceiling
+       80.
+     - ``conflicts`` (all pipes on one bank) with RTL assertions on pool
        overflow and the credit count; ``throughput`` with independent and
        identical streams; ``model/queue_model.py``
    * - DR-2
@@ -180,7 +181,9 @@ check or a sign-off check. A row whose test does not pass yet says so.
 Changes after the review
 ------------------------
 
-One change to the plan came from the RTL and was checked as the plan was.
+Three changes to the plan came later, one from the RTL and two from
+verification of the finished block against the interface. Each was checked
+as the plan was.
 
 .. list-table::
    :header-rows: 1
@@ -200,5 +203,33 @@ One change to the plan came from the RTL and was checked as the plan was.
      - A port register beside each bank. A deep result is seen in cycle 13,
        inside the 14-cycle bound. Rule 2's bound grows by one cycle to 71,
        still under the bench's 80 and the 96-cycle wait.
-     - ``latency`` (13 cycles); ``model/queue_model.py`` rerun with the new
-       loop (0.9990, 61 cycles from L1 read to bank read)
+     - the latency check of ``throughput`` (13 cycles);
+       ``model/queue_model.py`` rerun with the new loop (0.9990, 61 cycles
+       from L1 read to bank read)
+   * - A-2
+     - All four pipes present the same addresses and a lookup repeats the
+       one before it with probability 1/8. The pipes' FIFO heads meet at one
+       bank, requests for idle banks wait behind them, credits run out, and
+       the slowest pipe accepts 0.969 to 0.977 lookups per cycle (0.72 at a
+       repeat probability of 1/2 in the queue model).
+     - high
+     - Each pipe's FIFO becomes a 16-entry request pool that requests leave
+       in any order. Each bank grants in a pipe order that rotates every
+       cycle, and a pipe takes its oldest granted request. Credits, ROB and
+       latency stay, and rule 2 keeps its bound of 71 cycles and its wait
+       of 96.
+     - ``locality`` (0.992 or more on identical streams with repeats);
+       ``model/queue_model.py``; ``tests/spine_pool.sh``
+   * - A-3
+     - Two 3-cycle core resets 9 to 20 ns apart. The second waited as a
+       pending request that the ring side did not see, so the node took
+       packets into the command FIFO that the delayed handshake then reset,
+       and a READ came back with T but was never answered. In the other
+       direction the core side used the FIFOs while a second ring reset
+       waited.
+     - high
+     - Each side of the reset handshake sends a hold bit, high from its
+       reset until its request falls, and the other side stays inactive and
+       keeps its FIFO pointers cleared while it sees it.
+     - ``reset_pairs`` (pairs of core and of ring resets, each followed by
+       a READ and an L1 WRITE at every offset); ``tests/x_check.sh``

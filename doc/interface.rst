@@ -149,7 +149,7 @@ and high otherwise:
    * - 16 lookups of this pipe hold a request credit
      - every lookup takes a credit when it is accepted; a shallow lookup
        returns it three cycles later, a deep lookup when its request leaves
-       the pipe's request FIFO at the top
+       the pipe's request pool at the top
    * - the write slot of an L1 write
      - exactly one cycle for each L1 word write, the same cycle on all four
        pipes
@@ -160,7 +160,7 @@ most one per cycle. Between results, ``pK_rsp_hop``, ``pK_rsp_tag`` and
 a result. Without an earlier lookup of the same pipe still waiting,
 a shallow result is seen in cycle 5 and a deep result in cycle 13. A result
 that waits for an earlier one is presented in the cycle after it at the
-earliest. Deep lookups wait in the request FIFO when several pipes want one
+earliest. Deep lookups wait in the request pool when several pipes want one
 bank, so a deep result may take longer than 13 cycles under contention.
 
 Result rules
@@ -242,8 +242,8 @@ Ordering and shared resources
    * - Requests that meet
      - Outcome
    * - several pipes on one bank in a cycle
-     - the bank grants one request a cycle, round-robin over the pipes; each
-       pipe's results stay in its own acceptance order, and the order
+     - the bank grants one request a cycle, in a pipe order that moves on
+       by one every cycle; each pipe's results stay in its own acceptance order, and the order
        between pipes is free
    * - the same address on several pipes
      - every pipe gets the same result; the pipes are independent
@@ -476,7 +476,7 @@ Registers
      - results presented on pipe K, modulo 65,536
    * - 0x0C + K
      - DEEP_COUNT K
-     - deep requests of pipe K entered into its request FIFO, modulo 65,536
+     - deep requests of pipe K entered into its request pool, modulo 65,536
 
 Other addresses read 0. Every register but LAST_SEQ is cleared by a core
 reset. Between core resets the BIST registers hold the result of the last
@@ -489,7 +489,7 @@ The core domain enters reset at the fourth ``core_clk`` edge after
 ``core_rst_n`` is first sampled low, give or take one edge of synchronizer
 uncertainty, at the same edge in the top and in all four partitions. From
 then on ``pK_req_ready`` and ``pK_rsp_valid`` are low, and every lookup whose
-result has not been presented is lost without a result. The request FIFOs,
+result has not been presented is lost without a result. The request pools,
 the reorder buffers, the command FIFO, the command being assembled or
 executed and the response queue are emptied. A command that had not
 completed is lost and LAST_SEQ does not move; an L1 write lands in all four
@@ -568,7 +568,7 @@ The pipe port has the function of the top's pipe port.
      - result port, as ``pK_rsp_*``
    * - ``dreq_valid``
      - out
-     - a deep request, written into the pipe's request FIFO at the next edge
+     - a deep request, written into the pipe's request pool at the next edge
    * - ``dreq_bucket[10:0]``
      - out
      - bucket pointer: bank in 10:8, row in 7:0

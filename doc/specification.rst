@@ -22,7 +22,7 @@ Structure
      - Contents
    * - ``celaeno_lpm``
      - the top. Four ``lpm_pipe`` partitions (``u_pipe0`` to ``u_pipe3``),
-       the spine (``u_spine``: request FIFOs, bank arbiters, eight bucket
+       the spine (``u_spine``: request pools, bank arbiters, eight bucket
        banks with their capture registers and compares, the response
        select), the ring interface (``u_ring``: ring node and asynchronous
        FIFOs), the control (``u_control``: update sequencer, registers,
@@ -76,14 +76,15 @@ accepting edge.
    * - 4
      - top
      - the request crosses to the spine and is written into the pipe's
-       request FIFO
+       request pool, and the bank grants for cycle 5 are registered
    * - 5
      - top
-     - round-robin arbitration per bank over the four FIFO heads, the
-       granted row registered at the bank's port
+     - each pipe takes the oldest of its requests whose bank granted it,
+       and the granted pipe is registered at the bank's port
    * - 6
      - top
-     - bank address and chip enable driven from the port register
+     - row and suffix selected from the taken entry, bank address and chip
+       enable driven
    * - 7
      - top
      - bank read, the 256-bit word captured at the bank's pin edge
@@ -105,11 +106,11 @@ accepting edge.
 
 A shallow result is written to the ROB in cycle 3 and seen in cycle 5. The
 deep result is seen in cycle 13 without contention, one cycle inside the
-14-cycle bound. The plan had the arbiter drive the bank's address in the same
-cycle, which left the granted row, the pin multiplexer, up to 170 um of wire
-and the macro's 50 ps setup in one 833 ps cycle behind the FIFO pop and the
-round-robin select. A port register beside each bank gives that wire a cycle
-of its own, for one cycle of latency. Every partition port is registered
+14-cycle bound. The bank grants are computed a cycle early and registered,
+and the bank's port register holds only the granted pipe. In cycle 6 the row
+reaches the macro from the pool's registered pick through a 16:1 entry
+select, a 4:1 pipe select and the BIST multiplexer, so the age compare never
+drives the macro pins and the wire to the bank has most of a cycle. Every partition port is registered
 inside the partition, and every path between a partition and the spine has a
 full cycle of wire.
 
@@ -119,26 +120,91 @@ Request credits and queue sizes
 Whether a lookup is deep is known only in cycle 3, three cycles after ready
 was decided. Each lookup therefore reserves a request credit when it is
 accepted. A shallow lookup returns its credit at decode. A deep lookup's
-credit returns when its request leaves the FIFO, and the pulse is registered
-at the spine and again in the partition, so a credit is held for about 9
-cycles even without contention. Each pipe has 16 credits and a 16-entry FIFO,
-so a partition never sends a request that has no space. Eight credits were
-not enough (DR-1 in :doc:`design_review`).
+credit returns when its request leaves the pipe's request pool at the top,
+and the pulse is registered at the spine and again in the partition, so a
+credit is held for about 9 cycles even without contention. Each pipe has 16
+credits and a 16-entry pool, so a partition never sends a request that has
+no space. Eight credits were not enough (DR-1 in :doc:`design_review`).
 
-A FIFO head is granted by at most one bank per cycle. Each pipe therefore
+With half of the lookups deep, the four pipes send two requests per cycle to
+the eight banks, a quarter of a request per bank. The load is low on average
+but comes in bursts. When the pipes carry the same addresses, or a flow
+repeats an address, up to eight requests meet at one bank within two cycles.
+A request can therefore leave its pool in any order, so requests for idle
+banks pass a burst on a busy one. A request is written into the lowest free
+entry, and one register per pair of entries (120 per pool) records which
+was written first.
+
+In cycle t each bank b that no bucket write or BIST holds grants one pipe
+with a request for it, trying the pipes in order from pipe (t + b) mod 4.
+The priority thus rotates without any pointer state. A pipe that several
+banks granted takes its oldest entry among them, and the other banks stay
+idle for that cycle. For example, in cycle 6 bank 5 tries pipe 3 first and
+then pipe 0. If pipes 0 and 2 hold requests for bank 5, pipe 0 is granted,
+and if bank 1 has also granted pipe 0 for an older request, that request
+leaves and bank 5 is idle. Each pipe therefore sends at most one request and
 receives at most one result per cycle, and the response select is a per-pipe
 multiplexer driven by a delay line of granted bank numbers, with no
-arbitration. Head-of-line blocking is accepted. With half of the lookups deep
-and spread over eight banks, a bank is asked for two requests per cycle on
-average over the four pipes, and the FIFOs absorb the bursts.
+arbitration. The grants are registered in the cycle before, when it is not
+yet known which entry a pipe takes. A pipe that a bank has just granted
+therefore asks that bank again only if it holds two or more entries for it,
+and a single entry left behind waits one more cycle.
 
 The ROB holds 32 lookups, which covers the 13-cycle deep latency at full rate
 with 19 cycles of contention to spare. The queue model in ``model/`` sizes
-both from a cycle-level simulation with the RTL's loop latencies. At 16
-credits and 32 slots it gives 0.9990 lookups per cycle on the slowest pipe
-with independent streams and 0.9983 with identical streams on all four pipes.
-With 12 credits and 24 slots the identical streams fall to 0.9929, and with
-8 credits to 0.958 (``python3 model/queue_model.py``).
+credits, pools and ROB from a cycle-level simulation with the RTL's loop
+latencies, its grant order and one update every 1,000 cycles
+(``python3 model/queue_model.py``). Every stream offers a lookup each cycle,
+and a new lookup is deep with probability 1/2 on a uniformly random bank. A
+repeat probability p means that each lookup takes the address of the one
+before it with probability p. The table gives the worst of four seeds over
+98,000 cycles at 16 credits and 32 slots.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Traffic on the four pipes
+     - Slowest pipe (lookups per cycle)
+     - Longest deep latency
+     - Largest pool fill
+   * - independent streams
+     - 0.9990
+     - 22
+     - 5
+   * - identical streams
+     - 0.9988
+     - 41
+     - 10
+   * - identical, repeat probability 1/8
+     - 0.9986
+     - 45
+     - 11
+   * - identical, repeat probability 1/4
+     - 0.9986
+     - 56
+     - 15
+   * - identical, repeat probability 1/2
+     - 0.9979
+     - 57
+     - 15
+   * - identical, every lookup twice
+     - 0.9985
+     - 45
+     - 11
+   * - identical, deep lookups in pairs on one bank
+     - 0.9988
+     - 43
+     - 11
+
+The 0.992 figure therefore holds for traffic whose deep lookups are spread
+evenly over the banks, on independent or identical streams, with repeat
+probabilities up to 3/4 (0.9945). Longer trains keep all four pipes on one
+bank for several cycles, and that bank serves one request per cycle. At a
+repeat probability of 4/5 the slowest pipe falls to 0.9894, and credits and
+ROB slots run out together, so more of either alone does not recover it.
+With repeat probability 1/2, 12 credits and 24 slots still give 0.9967,
+8 credits give at most 0.9722, and a 16-slot ROB at most 0.9679.
 
 Updates and ordering
 --------------------
@@ -151,10 +217,15 @@ sequencer. Three rules keep lookups consistent while tables change.
    its bank. Bucket writes take a bank's port ahead of lookups. A lookup that
    reads a new L1 entry therefore always finds the new bucket.
 2. A bucket write waits 96 cycles after the write slot of the latest earlier
-   L1 write. A lookup that read the old entry reaches its bank at most
-   16 x 4 + 7 = 71 cycles after its L1 read (a full 16-entry FIFO behind
-   three other pipes on one bank, plus the fixed stages), so it has read the
-   bucket before the bucket is reused. The bench holds every deep lookup to
+   L1 write. While a request of pipe p waits in its pool for bank b, p comes
+   first at bank b once in every four cycles. In that cycle or the one
+   before, bank b grants p, and p takes this request or one of its at most
+   15 older ones. The request therefore leaves within 16 x 4 cycles, and a
+   lookup that read the old entry reaches its bank at most
+   16 x 4 + 7 = 71 cycles after its L1 read, so it has read the bucket
+   before the bucket is reused. No bucket write holds a bank in the 96
+   cycles after a write slot. Elsewhere each cycle in which a bucket write
+   holds the bank adds at most four. The bench holds every deep lookup to
    80 cycles from L1 read to bank read, and 96 leaves margin for the write
    slot's distance from the sequencer.
 3. An L1 write leaves the sequencer from one write-valid register and
@@ -182,9 +253,11 @@ was finished (``make model``, outside CI). ``ring_commands`` has the ring
 master, the node and the sequencer exchange SET SEQUENCE, three sequenced
 commands, READ and POLL, with up to two core or ring resets at any step
 (3.6 million states, 43 s). ``lookup_pipeline`` runs the lookup pipeline
-cycle by cycle with two pipes, two banks, one bucket per bank, 2-entry FIFOs
-and a 3-slot ROB while the sequencer moves an L1 entry between buckets
-(2.9 million states, 172 s). Both check safety, the absence of stuck states,
+cycle by cycle with two pipes, two banks, one bucket per bank, 2-entry
+request pools with the rotating grant order and a 3-slot ROB while the
+sequencer moves an L1 entry between buckets (2.1 million states, 140 s). At
+this size a fixed grant order passes too, so the grant order and its wait
+bound rest on the queue model's check and the argument of rule 2. Both check safety, the absence of stuck states,
 and that every command and every credit can still complete. The table lists
 what they found and the rule that each finding fixed. Each finding has a
 bench test.
@@ -235,9 +308,9 @@ bench test.
      - Credit reserved at acceptance and returned at decode when shallow.
      - ``conflicts`` with the RTL's credit assertions
    * - M-7
-     - A deep credit not returned at FIFO exit leaves the pipe not ready for
-       good.
-     - Every FIFO exit returns one credit.
+     - A deep credit not returned as its request leaves the pool keeps the
+       pipe not ready for good.
+     - Every request that leaves its pool returns one credit.
      - ``throughput`` and ``conflicts``
 
 The models also settled four choices. The drain wait counts from the write
@@ -459,7 +532,7 @@ and north edges hold the clock entry and the buffer that every top port
 needs, so no top port lies over a partition and the partitions' pipe budgets
 include one top buffer and its wire. The eight banks stand in two columns of
 four, the west column mirrored, so every bank's pin edge faces the spine.
-The spine holds the request FIFOs, the arbiters, the capture registers and
+The spine holds the request pools, the arbiters, the capture registers and
 compares beside each bank's pins, and the response select. The ring node,
 sequencer and the banks' BIST engine sit at its south end beside the ring
 pins. Gaps between macros, and between a partition and its bank column, are

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Cycle-level queue model of one Celaeno-LPM unit, used to size the request FIFOs and the ROB."""
+"""Cycle-level queue model of one Celaeno-LPM unit, used to size the request pools, credits and ROB."""
 
 import random
 import sys
@@ -10,10 +10,13 @@ BANKS = 8
 UPDATE_INTERVAL = 1000
 CYCLES = 100_000
 WARMUP = 2_000
-SEED = 2026
+SEEDS = (2026, 2027, 2028, 2029)
+TARGET = 0.992
+CREDITS = 16
+ROB_SLOTS = 32
 
 # cycles after acceptance in cycle 0
-FIFO_ELIGIBLE = 5
+POOL_ELIGIBLE = 5
 SHALLOW_DONE = 4
 SHALLOW_CREDIT = 4
 
@@ -35,22 +38,47 @@ SLOT_AFTER_BANK_WRITE = 1
 
 
 class Lookup:
-    __slots__ = ("accepted", "deep", "bank", "done", "eligible")
+    __slots__ = ("accepted", "deep", "bank", "done", "eligible", "lost_turns")
 
     def __init__(self, accepted, deep, bank):
         self.accepted = accepted
         self.deep = deep
         self.bank = bank
         self.done = None
-        self.eligible = accepted + FIFO_ELIGIBLE
+        self.eligible = accepted + POOL_ELIGIBLE
+        self.lost_turns = 0
 
 
-def half_deep_stream(seed):
-    """Offer a lookup every cycle, half of them deep, on uniformly random banks."""
+def lookup_stream(seed, repeat=0.0):
+    """Offer a lookup every cycle, half of them deep on a uniformly random bank.
+
+    With probability repeat a lookup takes the address of the one before it.
+    """
+    rng = random.Random(seed)
+    offer = None
+    while True:
+        if offer is None or not repeat or rng.random() >= repeat:
+            deep = rng.random() < 0.5
+            offer = (deep, rng.randrange(BANKS) if deep else None)
+        yield offer
+
+
+def twice_stream(seed):
+    for offer in lookup_stream(seed):
+        yield offer
+        yield offer
+
+
+def deep_pair_stream(seed):
+    """Deep lookups come as two on one bank, shallow ones alone, and half of all lookups are deep."""
     rng = random.Random(seed)
     while True:
-        deep = rng.random() < 0.5
-        yield (deep, rng.randrange(BANKS) if deep else None)
+        if rng.random() < 1 / 3:
+            bank = rng.randrange(BANKS)
+            yield (True, bank)
+            yield (True, bank)
+        else:
+            yield (False, None)
 
 
 def one_bank_stream():
@@ -69,25 +97,31 @@ def idle_stream():
         yield None
 
 
-def simulate(streams, fifo_depth=16, rob_slots=32, cycles=CYCLES, warmup=WARMUP, updates=True):
+def simulate(streams, credits=CREDITS, rob_slots=ROB_SLOTS, cycles=CYCLES, warmup=WARMUP, updates=True):
     """Run one unit for a number of cycles and return its figures.
 
     streams holds one offer generator per pipe. An offer is (deep, bank) or
     None, and it is held until the port accepts it, as on a valid/ready port.
     Credits and ROB slots are counted as the RTL's registered ready sees them.
+    Each pipe's request pool has as many entries as the pipe has credits.
     """
     rob = [deque() for _ in range(PIPES)]
-    fifo = [deque() for _ in range(PIPES)]
+    entering = [deque() for _ in range(PIPES)]
+    pool = [[deque() for _ in range(BANKS)] for _ in range(PIPES)]
+    pool_fill = [0] * PIPES
     credits_held = [0] * PIPES
     rob_held = [0] * PIPES
     credit_release = [dict() for _ in range(PIPES)]
     rob_release = [dict() for _ in range(PIPES)]
-    last_granted = [PIPES - 1] * BANKS
     pending = [None] * PIPES
     accepted = [0] * PIPES
+    stalls = {"credits": 0, "rob": 0}
     max_deep_latency = 0
-    max_read_to_bank = 0
-    max_fifo = 0
+    max_read_to_grant = 0
+    max_pool_wait = 0
+    max_pool = 0
+    last_grants = set()
+    last_counts = [[0] * BANKS for _ in range(PIPES)]
 
     for cycle in range(cycles):
         for pipe in range(PIPES):
@@ -112,29 +146,68 @@ def simulate(streams, fifo_depth=16, rob_slots=32, cycles=CYCLES, warmup=WARMUP,
                 if head.deep:
                     max_deep_latency = max(max_deep_latency, cycle + RETIRE_SEEN - head.accepted)
 
-        # bank arbitration over the FIFO heads
-        heads = {}
+        # pool write
         for pipe in range(PIPES):
-            if fifo[pipe] and fifo[pipe][0].eligible <= cycle:
-                heads.setdefault(fifo[pipe][0].bank, []).append(pipe)
-            max_fifo = max(max_fifo, sum(1 for request in fifo[pipe] if request.eligible <= cycle))
-        for bank, pipes in heads.items():
+            while entering[pipe] and entering[pipe][0].eligible <= cycle:
+                request = entering[pipe].popleft()
+                pool[pipe][request.bank].append(request)
+                pool_fill[pipe] += 1
+            max_pool = max(max_pool, pool_fill[pipe])
+
+        # bank grants
+        # The RTL registers each cycle's grants in the cycle before, before it knows which
+        # entry a pipe takes. A pipe that a bank granted then asks that bank again only if
+        # it held two or more entries for it, so a single entry left behind skips a cycle.
+        held_one = {(pipe, bank) for pipe, bank in last_grants if last_counts[pipe][bank] == 1}
+        last_counts = [[len(pool[pipe][bank]) for bank in range(BANKS)] for pipe in range(PIPES)]
+        last_grants = set()
+        granted = [[] for _ in range(PIPES)]
+        for bank in range(BANKS):
+            first = (cycle + bank) % PIPES
             if bank == write_bank:
+                # the write costs the first pipe its turn
+                for request in pool[first][bank]:
+                    request.lost_turns += 1
                 continue
-            winner = min(pipes, key=lambda pipe: (pipe - last_granted[bank] - 1) % PIPES)
-            last_granted[bank] = winner
-            request = fifo[winner].popleft()
+            for offset in range(PIPES):
+                pipe = (first + offset) % PIPES
+                asking = [request for request in pool[pipe][bank]
+                          if (pipe, bank) not in held_one or request.eligible == cycle]
+                if asking:
+                    granted[pipe].append(bank)
+                    last_grants.add((pipe, bank))
+                    break
+
+        # each pipe takes its oldest granted entry
+        for pipe in range(PIPES):
+            if not granted[pipe]:
+                continue
+            bank = min(granted[pipe], key=lambda bank: pool[pipe][bank][0].accepted)
+            request = pool[pipe][bank].popleft()
+            pool_fill[pipe] -= 1
             request.done = cycle + GRANT_DONE
             release = cycle + GRANT_CREDIT
-            credit_release[winner][release] = credit_release[winner].get(release, 0) + 1
-            max_read_to_bank = max(max_read_to_bank, cycle - (request.accepted + L1_READ))
+            credit_release[pipe][release] = credit_release[pipe].get(release, 0) + 1
+            max_read_to_grant = max(max_read_to_grant, cycle - (request.accepted + L1_READ))
+
+            # Rule 2 bound. The pipe holds top priority at this bank every
+            # PIPES cycles, and each of those turns serves this entry or one
+            # of its older ones, unless a bucket write took the turn.
+            wait = cycle - request.eligible
+            max_pool_wait = max(max_pool_wait, wait)
+            if wait >= (credits + request.lost_turns) * PIPES:
+                raise AssertionError(f"pool entry of pipe {pipe} waited {wait} cycles for bank {bank}, "
+                                     f"bound {(credits + request.lost_turns) * PIPES}")
 
         # port
         for pipe in range(PIPES):
             if pending[pipe] is None:
                 pending[pipe] = next(streams[pipe])
-            ready = not write_slot and rob_held[pipe] < rob_slots and credits_held[pipe] < fifo_depth
-            if pending[pipe] is None or not ready:
+            rob_full = rob_held[pipe] >= rob_slots
+            credits_out = credits_held[pipe] >= credits
+            if pending[pipe] is None or write_slot or rob_full or credits_out:
+                if pending[pipe] is not None and not write_slot and cycle >= warmup:
+                    stalls["credits" if credits_out else "rob"] += 1
                 continue
             deep, bank = pending[pipe]
             pending[pipe] = None
@@ -143,7 +216,7 @@ def simulate(streams, fifo_depth=16, rob_slots=32, cycles=CYCLES, warmup=WARMUP,
             rob_held[pipe] += 1
             credits_held[pipe] += 1
             if deep:
-                fifo[pipe].append(lookup)
+                entering[pipe].append(lookup)
             else:
                 lookup.done = cycle + SHALLOW_DONE
                 release = cycle + SHALLOW_CREDIT
@@ -151,62 +224,108 @@ def simulate(streams, fifo_depth=16, rob_slots=32, cycles=CYCLES, warmup=WARMUP,
             if cycle >= warmup:
                 accepted[pipe] += 1
 
-    if max_fifo > fifo_depth:
-        raise AssertionError(f"request FIFO held {max_fifo} entries, depth {fifo_depth}")
+    if max_pool > credits:
+        raise AssertionError(f"request pool held {max_pool} entries, size {credits}")
     rates = [count / (cycles - warmup) for count in accepted]
     return {
         "rate": min(rates),
         "rates": rates,
         "max_deep_latency": max_deep_latency,
-        "max_read_to_bank": max_read_to_bank,
-        "max_fifo": max_fifo,
+        "max_read_to_grant": max_read_to_grant,
+        "max_pool_wait": max_pool_wait,
+        "max_pool": max_pool,
+        "stalls": stalls,
     }
 
 
-def independent(seed=SEED):
-    return [half_deep_stream(seed + pipe) for pipe in range(PIPES)]
+def independent(seed):
+    return [lookup_stream(seed + pipe) for pipe in range(PIPES)]
 
 
-def identical(seed=SEED):
-    return [half_deep_stream(seed) for _ in range(PIPES)]
+def identical(seed, repeat=0.0):
+    return [lookup_stream(seed, repeat) for _ in range(PIPES)]
+
+
+WORKLOADS = {
+    "independent streams": independent,
+    "identical streams": identical,
+    "identical, repeat 1/8": lambda seed: identical(seed, 1 / 8),
+    "identical, repeat 1/4": lambda seed: identical(seed, 1 / 4),
+    "identical, repeat 1/2": lambda seed: identical(seed, 1 / 2),
+    "identical, every lookup twice": lambda seed: [twice_stream(seed) for _ in range(PIPES)],
+    "identical, deep pairs": lambda seed: [deep_pair_stream(seed) for _ in range(PIPES)],
+}
+
+
+def worst_over_seeds(workload, **sizes):
+    results = [simulate(workload(seed), **sizes) for seed in SEEDS]
+    return {
+        "rate": min(result["rate"] for result in results),
+        "max_deep_latency": max(result["max_deep_latency"] for result in results),
+        "max_pool": max(result["max_pool"] for result in results),
+        "max_read_to_grant": max(result["max_read_to_grant"] for result in results),
+        "stalls": {cause: sum(result["stalls"][cause] for result in results) for cause in results[0]["stalls"]},
+    }
 
 
 def main():
-    target = 0.992
+    failed = False
 
     # uncontended deep latency
     alone = simulate([single_deep_lookup()] + [idle_stream() for _ in range(PIPES - 1)],
                      cycles=100, warmup=0, updates=False)
-    print(f"uncontended deep latency: {alone['max_deep_latency']} cycles (limit 14)")
+    latency = alone["max_deep_latency"]
+    failed |= latency > 14
+    print(f"uncontended deep latency: {latency} cycles (limit 14)")
 
     # planned sizes
     print()
-    print("planned sizes, FIFO and credits 16, ROB 32, one update per 1,000 cycles")
-    print(f"{'workload':<24}{'lookup_rate':>12}{'max deep latency':>18}{'max FIFO':>10}")
-    failed = False
-    for name, streams in (("independent streams", independent()), ("identical streams", identical())):
-        result = simulate(streams)
-        failed |= result["rate"] < target
-        print(f"{name:<24}{result['rate']:>12.4f}{result['max_deep_latency']:>18}{result['max_fifo']:>10}")
+    print(f"credits and pool entries {CREDITS}, ROB {ROB_SLOTS}, one update per 1,000 cycles, "
+          f"worst of {len(SEEDS)} seeds over {CYCLES - WARMUP:,} cycles")
+    print(f"{'workload':<32}{'lookup_rate':>12}{'deep latency':>14}{'pool fill':>11}{'L1 read to grant':>18}")
+    hardest = None
+    for name, workload in WORKLOADS.items():
+        result = worst_over_seeds(workload)
+        failed |= result["rate"] < TARGET
+        if hardest is None or result["rate"] < hardest[1]:
+            hardest = (name, result["rate"])
+        print(f"{name:<32}{result['rate']:>12.4f}{result['max_deep_latency']:>14}"
+              f"{result['max_pool']:>11}{result['max_read_to_grant']:>18}")
 
-    # worst interval from L1 read to bank read
+    # worst interval from L1 read to bank grant
     result = simulate([one_bank_stream() for _ in range(PIPES)], cycles=20_000)
+    wait_bound = CREDITS * PIPES - 1
     print()
     print(f"all pipes deep on one bank: lookup_rate {result['rate']:.4f}, "
-          f"L1 read to bank read at most {result['max_read_to_bank']} cycles (plan bound 70, bench ceiling 80)")
+          f"L1 read to grant at most {result['max_read_to_grant']} cycles "
+          f"(bound {POOL_ELIGIBLE - L1_READ + wait_bound}), "
+          f"pool wait at most {result['max_pool_wait']} cycles (bound {wait_bound})")
 
     # sizing sweep
+    name = hardest[0]
     print()
-    print("sizing sweep, lookup_rate of the slowest pipe")
-    print(f"{'FIFO/credits':>12}{'ROB':>6}{'independent':>14}{'identical':>12}")
-    for fifo_depth in (8, 12, 16):
-        for rob_slots in (16, 24, 32):
-            spread = simulate(independent(), fifo_depth, rob_slots)["rate"]
-            same = simulate(identical(), fifo_depth, rob_slots)["rate"]
-            print(f"{fifo_depth:>12}{rob_slots:>6}{spread:>14.4f}{same:>12.4f}")
+    print(f"sizing sweep on {name}, lookup_rate of the slowest pipe")
+    print(f"{'credits':>8}" + "".join(f"{'ROB ' + str(slots):>10}" for slots in (16, 24, 32)))
+    for credits in (8, 12, 16):
+        rates = [worst_over_seeds(WORKLOADS[name], credits=credits, rob_slots=slots)["rate"]
+                 for slots in (16, 24, 32)]
+        print(f"{credits:>8}" + "".join(f"{rate:>10.4f}" for rate in rates))
+
+    # Longer trains lie outside the covered traffic. They show where the rate
+    # falls and what holds it, and do not set the exit code.
+    print()
+    print(f"identical streams with longer trains, credits {CREDITS}, ROB {ROB_SLOTS}, "
+          f"share of all pipe cycles not ready")
+    print(f"{'repeat':>8}{'lookup_rate':>13}{'no credit':>11}{'ROB full':>10}")
+    pipe_cycles = len(SEEDS) * PIPES * (CYCLES - WARMUP)
+    for repeat in (1 / 2, 5 / 8, 3 / 4, 4 / 5, 7 / 8):
+        result = worst_over_seeds(lambda seed: identical(seed, repeat))
+        no_credit = result["stalls"]["credits"] / pipe_cycles
+        rob_full = result["stalls"]["rob"] / pipe_cycles
+        print(f"{repeat:>8.3f}{result['rate']:>13.4f}{no_credit:>11.2%}{rob_full:>10.2%}")
 
     print()
-    print(f"target {target}: {'missed' if failed else 'met'} at the planned sizes")
+    print(f"target {TARGET}: {'missed' if failed else 'met'} at the planned sizes")
     return 1 if failed else 0
 
 

@@ -12,7 +12,7 @@ package lpm_pkg;
 
   // per-pipe queues
   localparam int ROB_SLOTS = 32;
-  localparam int REQ_FIFO_DEPTH = 16;
+  localparam int REQ_POOL_DEPTH = 16;
   localparam int CREDITS = 16;
 
   // update sequencer

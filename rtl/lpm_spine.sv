@@ -1,9 +1,9 @@
-// Deep lookup path of the top: request FIFOs, bucket banks and result select.
-// Each pipe's requests wait in its own FIFO, and every bank grants one FIFO
-// head a cycle in round-robin order. A request written at the end of cycle 4
-// is granted in cycle 5, read from its bank in cycles 6 and 7, compared in
-// cycle 8 and registered on drsp_ at the end of cycle 9. Bucket writes and
-// the BIST engine take the bank ports ahead of lookups.
+// Deep lookup path of the top: request pools, bucket banks and result select.
+// Each pipe's requests wait in its own pool. Every free bank grants one pipe that
+// holds a request for it, and each pipe takes the oldest of its granted requests, so
+// a pipe sends and receives at most one lookup a cycle. A request written at the end
+// of cycle 4 is granted in cycle 5, read from its bank in cycles 6 and 7, compared in
+// cycle 8 and registered on drsp_ at the end of cycle 9.
 module lpm_spine
   import lpm_pkg::*;
 (
@@ -16,7 +16,7 @@ module lpm_spine
   input  logic [3:0][10:0] dreq_bucket,    // bank 10:8, row 7:0
   input  logic [3:0][18:0] dreq_suffix,
   input  logic [3:0][4:0]  dreq_slot,
-  output logic [3:0]       dreq_credit,    // one request of that pipe left its FIFO
+  output logic [3:0]       dreq_credit,    // one request of that pipe left its pool
 
   // deep results to each partition's drsp_ inputs
   output logic [3:0]       drsp_valid,
@@ -45,26 +45,31 @@ module lpm_spine
   output logic             idle
 );
 
-  logic [3:0] head_valid;
-  logic [3:0][10:0] head_bucket;
-  logic [3:0][18:0] head_suffix;
-  logic [3:0][4:0] head_slot;
-  logic [3:0][2:0] head_bank;
-  logic [3:0][7:0] head_row;
+  logic [3:0] pool_occupied;
+  logic [3:0][BANKS-1:0] pool_held;
+  logic [3:0][BANKS-1:0] pool_new;
+  logic [3:0][BANKS-1:0] pool_grant;
+  logic [3:0][BANKS-1:0] pool_taken;
+  logic [3:0][2:0] pool_bank;
+  logic [3:0][7:0] pool_row;
+  logic [3:0][18:0] pool_suffix;
+  logic [3:0][4:0] pool_slot;
   logic [3:0] pop;
   logic [BANKS-1:0] write_request;
   logic [BANKS-1:0] bank_busy;
   logic [BANKS-1:0][3:0] bank_grant;
+  logic [BANKS-1:0][3:0] bank_taken;
   logic [BANKS-1:0][11:0] bank_hop;
   logic [BANKS-1:0] bank_miss;
   logic [BANKS-1:0] bank_bist_active;
   logic write_clk;
+  logic [7:0] write_row;
   logic [BUCKET_BITS-1:0] write_data;
   logic [3:0] rsp_busy;
 
-  // Request FIFOs
+  // Request pools
   for (genvar p = 0; p < 4; p++) begin : g_pipe
-    spine_req_fifo u_fifo (
+    spine_req_pool u_pool (
       .clk(core_clk),
       .rst_n(rst_n),
       .scan_en(scan_en),
@@ -72,16 +77,23 @@ module lpm_spine
       .push_bucket(dreq_bucket[p]),
       .push_suffix(dreq_suffix[p]),
       .push_slot(dreq_slot[p]),
+      .grant(pool_grant[p]),
+      .request_held(pool_held[p]),
+      .request_new(pool_new[p]),
       .pop(pop[p]),
-      .head_valid(head_valid[p]),
-      .head_bucket(head_bucket[p]),
-      .head_suffix(head_suffix[p]),
-      .head_slot(head_slot[p]),
+      .taken_bank_select(pool_taken[p]),
+      .taken_bank(pool_bank[p]),
+      .taken_row(pool_row[p]),
+      .taken_suffix(pool_suffix[p]),
+      .taken_slot(pool_slot[p]),
+      .occupied(pool_occupied[p]),
       .credit(dreq_credit[p])
     );
 
-    assign head_bank[p] = head_bucket[p][10:8];
-    assign head_row[p] = head_bucket[p][7:0];
+    for (genvar b = 0; b < BANKS; b++) begin : g_grant
+      assign pool_grant[p][b] = bank_grant[b][p];
+      assign bank_taken[b][p] = pool_taken[p][b];
+    end
   end
 
   // Bucket writes
@@ -100,6 +112,7 @@ module lpm_spine
   );
 
   always_ff @(posedge write_clk) begin
+    write_row <= bwr_bucket[7:0];
     write_data <= bwr_data;
   end
 
@@ -107,10 +120,9 @@ module lpm_spine
   spine_arbiter u_arbiter (
     .clk(core_clk),
     .rst_n(rst_n),
-    .head_valid(head_valid),
-    .head_bank(head_bank),
+    .request_held(pool_held),
+    .request_new(pool_new),
     .bank_busy(bank_busy),
-    .pop(pop),
     .grant(bank_grant)
   );
 
@@ -121,12 +133,13 @@ module lpm_spine
       .rst_n(rst_n),
       .scan_en(scan_en),
       .grant(bank_grant[b]),
-      .head_row(head_row),
-      .head_suffix(head_suffix),
+      .pool_taken(bank_taken[b]),
+      .pool_row(pool_row),
+      .pool_suffix(pool_suffix),
       .result_hop(bank_hop[b]),
       .result_miss(bank_miss[b]),
       .write_request(write_request[b]),
-      .write_row(bwr_bucket[7:0]),
+      .write_row(write_row),
       .write_data(write_data),
       .bist_active_next(bist_active_next),
       .bist_wbit(bist_wbit),
@@ -146,8 +159,8 @@ module lpm_spine
       .clk(core_clk),
       .rst_n(rst_n),
       .granted(pop[p]),
-      .bank(head_bank[p]),
-      .slot(head_slot[p]),
+      .bank(pool_bank[p]),
+      .slot(pool_slot[p]),
       .bank_hop(bank_hop),
       .bank_miss(bank_miss),
       .rsp_valid(drsp_valid[p]),
@@ -165,7 +178,7 @@ module lpm_spine
     if (!rst_n) begin
       idle <= 1'b1;
     end else begin
-      idle <= !(|dreq_valid) && !(|head_valid) && !(|rsp_busy);
+      idle <= !(|dreq_valid) && !(|pool_occupied) && !(|rsp_busy);
     end
   end
 

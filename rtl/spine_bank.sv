@@ -1,10 +1,10 @@
 // One bucket bank: port register, macro, capture flops and compare.
-// We register the granted lookup or bucket write in the port register at the
-// end of the arbitration cycle and let the macro sample it one cycle later,
-// so the arbitration never has to reach the macro pins. The word is captured
-// at the pin edge after every read and compared in the following cycle. The
-// BIST engine drives the macro past the port register to keep its three-cycle
-// read latency.
+// The port register takes the granted pipe or a bucket write at the end of the
+// arbitration cycle. In the next cycle the row comes from the entry that pipe's
+// pool took, and the macro samples it, so the age compare never has to reach the
+// macro pins. The word is captured at the pin edge after every read and compared
+// in the following cycle. The BIST engine drives the macro past the port register
+// to keep its three-cycle read latency.
 module spine_bank
   import lpm_pkg::*;
 (
@@ -12,16 +12,17 @@ module spine_bank
   input  logic                   rst_n,
   input  logic                   scan_en,
 
-  // lookups from the FIFO heads
+  // lookups from the request pools
   input  logic [3:0]             grant,
-  input  logic [3:0][7:0]        head_row,
-  input  logic [3:0][18:0]       head_suffix,
+  input  logic [3:0]             pool_taken,        // each pool took this bank, a cycle after the grant
+  input  logic [3:0][7:0]        pool_row,
+  input  logic [3:0][18:0]       pool_suffix,
   output logic [11:0]            result_hop,
   output logic                   result_miss,
 
   // bucket write
   input  logic                   write_request,
-  input  logic [7:0]             write_row,
+  input  logic [7:0]             write_row,         // a cycle after write_request
   input  logic [BUCKET_BITS-1:0] write_data,
 
   // BIST engine
@@ -36,8 +37,7 @@ module spine_bank
   output logic                   bist_mismatch
 );
 
-  logic [7:0] granted_row;
-  logic [18:0] granted_suffix;
+  logic [3:0] port_pipe;
   logic port_ce;
   logic port_we;
   logic [7:0] port_addr;
@@ -55,32 +55,29 @@ module spine_bank
   logic [11:0] match_hop;
   logic match_miss;
 
-  // Granted head
-  always_comb begin
-    granted_row = '0;
-    granted_suffix = '0;
-    for (int p = 0; p < 4; p++) begin
-      granted_row = granted_row | ({8{grant[p]}} & head_row[p]);
-      granted_suffix = granted_suffix | ({19{grant[p]}} & head_suffix[p]);
-    end
-  end
-
   // Port register
   // A bucket write has the bank to itself, since the arbiter grants no
   // lookup while write_request is high.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      port_ce <= 1'b0;
+      port_pipe <= '0;
       port_we <= 1'b0;
     end else begin
-      port_ce <= write_request || (|grant);
+      port_pipe <= grant;
       port_we <= write_request;
     end
   end
 
-  always_ff @(posedge clk) begin
-    port_addr <= granted_row | ({8{write_request}} & write_row);
-    port_suffix <= granted_suffix;
+  // Taken request
+  // A granted pipe that took another bank leaves its row here with the chip enable low.
+  always_comb begin
+    port_ce = port_we || (|(port_pipe & pool_taken));
+    port_addr = {8{port_we}} & write_row;
+    port_suffix = '0;
+    for (int p = 0; p < 4; p++) begin
+      port_addr = port_addr | ({8{port_pipe[p]}} & pool_row[p]);
+      port_suffix = port_suffix | ({19{port_pipe[p]}} & pool_suffix[p]);
+    end
   end
 
   // BIST-active copy

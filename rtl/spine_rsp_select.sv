@@ -5,8 +5,8 @@ module spine_rsp_select
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  granted,
-  input  logic [2:0]            bank,
-  input  logic [4:0]            slot,
+  input  logic [2:0]            bank,         // a cycle after granted
+  input  logic [4:0]            slot,         // a cycle after granted
   input  logic [BANKS-1:0][11:0] bank_hop,
   input  logic [BANKS-1:0]      bank_miss,
   output logic                  rsp_valid,
@@ -20,11 +20,9 @@ module spine_rsp_select
   logic read_valid;
   logic compare_valid;
   logic result_valid;
-  logic [2:0] port_bank;
   logic [2:0] read_bank;
   logic [2:0] compare_bank;
   logic [BANKS-1:0] result_bank;
-  logic [4:0] port_slot;
   logic [4:0] read_slot;
   logic [4:0] compare_slot;
   logic [4:0] result_slot;
@@ -48,12 +46,10 @@ module spine_rsp_select
 
   // Bank number and slot, the bank decoded for the select
   always_ff @(posedge clk) begin
-    port_bank <= bank;
-    read_bank <= port_bank;
+    read_bank <= bank;
     compare_bank <= read_bank;
     result_bank <= BANKS'(1) << compare_bank;
-    port_slot <= slot;
-    read_slot <= port_slot;
+    read_slot <= slot;
     compare_slot <= read_slot;
     result_slot <= compare_slot;
   end

@@ -144,6 +144,12 @@ module celaeno_lpm_tb;
     core_edge_ps = now_ps();
   end
 
+  longint ring_fall_ps = 0;
+
+  always @(negedge ring_clk) begin
+    ring_fall_ps = now_ps();
+  end
+
   // Outputs mean nothing until the first reset has acted.
   always @(posedge core_clk) begin
     if (pipe[0].agent.started) begin
@@ -480,8 +486,8 @@ module celaeno_lpm_tb;
   // one apart.
   initial begin
     $display("test %s, core_clk period %0.3f ns", test, period_ns);
-    if (!(test inside {"smoke", "latency", "throughput", "virus", "ordering", "conflicts", "core_reset", "ring_reset",
-                       "bist", "bist_fault", "commands", "drain"})) begin
+    if (!(test inside {"smoke", "latency", "throughput", "locality", "virus", "ordering", "conflicts", "core_reset",
+                       "ring_reset", "reset_pairs", "bist", "bist_fault", "commands", "drain"})) begin
       fail($sformatf("unknown test %s", test));
       $finish;
     end
@@ -490,11 +496,13 @@ module celaeno_lpm_tb;
   initial if (test == "smoke") run_smoke();
   initial if (test == "latency") run_latency();
   initial if (test == "throughput") run_throughput();
+  initial if (test == "locality") run_locality();
   initial if (test == "virus") run_virus();
   initial if (test == "ordering") run_ordering();
   initial if (test == "conflicts") run_conflicts();
   initial if (test == "core_reset") run_core_reset();
   initial if (test == "ring_reset") run_ring_reset();
+  initial if (test == "reset_pairs") run_reset_pairs();
   initial if (test == "bist") run_bist();
   initial if (test == "bist_fault") run_bist_fault();
   initial if (test == "commands") run_commands();
@@ -502,8 +510,10 @@ module celaeno_lpm_tb;
 
   // watchdog
   initial begin
-    #100000.0;
-    fail("watchdog: run did not finish in 100 us");
+    real limit_us;
+    limit_us = (test == "reset_pairs") ? 200.0 : 100.0;
+    #(limit_us * 1000.0);
+    fail($sformatf("watchdog: run did not finish in %0.0f us", limit_us));
     $finish;
   end
 
@@ -587,16 +597,21 @@ module celaeno_lpm_tb;
   endtask
 
   task automatic run_latency();
-    int worst;
-    int count;
-    int slow;
-    string first_slow;
     start_run(16'h1000);
     load_common(1, 4);
     ring.enable();
     ring.sync();
     cycles(20);
+    measure_latency();
+    finish_run();
+  endtask
 
+  // isolated lookups on idle, enabled pipes, with copy 0 of the common tables
+  task automatic measure_latency();
+    int worst;
+    int count;
+    int slow;
+    string first_slow;
     worst = 0;
     slow = 0;
     first_slow = "";
@@ -628,7 +643,6 @@ module celaeno_lpm_tb;
     if (slow > 0) begin
       fail($sformatf("%0d of 32 isolated deep lookups missed cycle 13, first %s", slow, first_slow));
     end
-    finish_run();
   endtask
 
   // Half the lookups deep on scrambled banks, one INSTALL every 1,000 cycles.
@@ -642,6 +656,7 @@ module celaeno_lpm_tb;
     ring.enable();
     ring.sync();
     cycles(20);
+    measure_latency();
 
     for (int step = 0; step < 6000; step++) begin
       for (int k = 0; k < PIPES; k++) begin
@@ -705,6 +720,133 @@ module celaeno_lpm_tb;
     end
     $display("identical streams: lowest pipe rate %0.4f lookups per cycle", lowest);
     drain(6000);
+    finish_run();
+  endtask
+
+  // Locality workload. Sixteen deep entries in each bank share two buckets
+  // of that bank, and sixteen L1 words hold shallow routes.
+  function automatic int locality_deep_index(int bank, int number);
+    return entry_at((bank + number / 4) % 8, 8'hA0 + 4 * bank + number / 4, number % 4);
+  endfunction
+
+  function automatic int locality_shallow_word(int number);
+    return (entry_at(number % 8, 8'hC0 + number / 8, 0)) >> 2;
+  endfunction
+
+  task automatic load_locality();
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int copy = 0; copy < 2; copy++) begin
+        ring.bucket_write(pointer_of(bank, 8'h30 + copy), standard_bucket(bucket_base(bank, copy)));
+      end
+      for (int number = 0; number < 16; number += 4) begin
+        logic [63:0] data;
+        for (int entry = 0; entry < 4; entry++) begin
+          data[16*entry +: 16] = deep_entry(3'(bank), 8'(8'h30 + entry % 2));
+        end
+        shadow[locality_deep_index(bank, number) >> 2] = data;
+        ring.l1_write(locality_deep_index(bank, number) >> 2, data);
+      end
+    end
+    for (int number = 0; number < 16; number++) begin
+      logic [63:0] data;
+      for (int entry = 0; entry < 4; entry++) begin
+        data[16*entry +: 16] = route_entry(12'(12'hD00 + 4 * number + entry));
+      end
+      shadow[locality_shallow_word(number)] = data;
+      ring.l1_write(locality_shallow_word(number), data);
+    end
+  endtask
+
+  // Updates touch words and buckets that no lookup of the workload reads.
+  task automatic locality_update(int number);
+    int bank;
+    bank = number % 8;
+    case (number % 3)
+      0: put_entry(entry_at(bank, 8'hE0 + number / 8, number % 4), route_entry(12'(12'h700 + number)));
+      1: ring.bucket_write(pointer_of(bank, 8'h80 + number / 8), standard_bucket(12'(12'hA00 + 12'h10 * number)));
+      default: put_deep(entry_at(bank, 8'hF0 + number / 8, number % 4), pointer_of(bank, 8'h90 + number / 8),
+                        standard_bucket(12'(12'hB00 + 12'h10 * number)));
+    endcase
+  endtask
+
+  // All four pipes get one stream. A lookup repeats the one before it with
+  // probability 1/8, and is otherwise deep or shallow with equal odds, on a
+  // uniform bank.
+  task automatic run_locality();
+    int start_count[PIPES];
+    int end_count[PIPES];
+    int window;
+    int deep;
+    int repeated;
+    logic [31:0] state;
+    logic [31:0] address;
+    bit deep_step;
+    real lowest;
+    start_run(16'hC000);
+    load_locality();
+    ring.enable();
+    ring.sync();
+    cycles(20);
+
+    window = 30000;
+    state = 32'h5EED_1234;
+    address = '0;
+    deep_step = 1'b0;
+    deep = 0;
+    repeated = 0;
+    for (int step = 0; step < window + 1500; step++) begin
+      state = scramble(state);
+      if (step > 0 && state[2:0] == 3'd0) begin
+        repeated++;
+      end else if (state[3]) begin
+        deep_step = 1'b1;
+        address = address_of(locality_deep_index(int'(state[6:4]), int'(state[10:7])), standard_suffix(int'(state[31:16] % 5)));
+      end else begin
+        deep_step = 1'b0;
+        address = address_of(4 * locality_shallow_word(int'(state[7:4])) + int'(state[9:8]), state[31:13]);
+      end
+      deep += int'(deep_step);
+      for (int k = 0; k < PIPES; k++) begin
+        push_lookup(k, address);
+      end
+    end
+    $display("locality stream: %0d lookups, %0.3f deep, %0.3f repeated", window + 1500,
+             real'(deep) / real'(window + 1500), real'(repeated) / real'(window + 1500));
+
+    cycles(400);
+    @(negedge core_clk);
+    snapshot(start_count);
+    fork
+      begin
+        repeat (window) @(negedge core_clk);
+        snapshot(end_count);
+      end
+      begin
+        real window_start;
+        window_start = $realtime;
+        for (int update = 0; update < window / 1000; update++) begin
+          while ($realtime < window_start + (500.0 + 1000.0 * update) * period_ns) begin
+            @(posedge core_clk);
+          end
+          locality_update(update);
+        end
+      end
+    join
+    lowest = 1.0;
+    for (int k = 0; k < PIPES; k++) begin
+      real rate;
+      rate = real'(end_count[k] - start_count[k]) / real'(window);
+      $display("pipe %0d accepted %0d lookups in %0d cycles (%0.4f per cycle)", k, end_count[k] - start_count[k], window, rate);
+      if (rate < lowest) begin
+        lowest = rate;
+      end
+    end
+    $display("FIGURE lookup_rate %0.4f", lowest);
+    if (lowest < 0.992) begin
+      fail($sformatf("lowest pipe rate %0.4f lookups per cycle on identical streams with repeats, below 0.992", lowest));
+    end
+    stop_traffic();
+    ring.sync();
     finish_run();
   endtask
 
@@ -1504,10 +1646,209 @@ module celaeno_lpm_tb;
     finish_run();
   endtask
 
+  // Reset pairs. Two short resets of one domain come close together, and a
+  // READ of ID or an L1 WRITE reaches the unit at a swept offset after the
+  // second. A packet that comes back taken must execute.
+  int probe_taken;
+  int probe_dropped;
+  int probe_lost;
+  int probe_excused;
+  int probe_missed;
+  logic [15:0] probe_sequence;
+
+  localparam int PROBE_WORD = 11'h5D3;
+
+  task automatic drive_probe(bit sequenced, longint header_ps);
+    if (header_ps - 1000 > now_ps()) begin
+      #(real'(header_ps - 1000 - now_ps()) / 1000.0);
+    end
+    if (sequenced) begin
+      ring.send_wait('{{OP_L1_WRITE, 4'b0000, 4'd0, 4'd0}, probe_sequence + 16'd1, 16'(PROBE_WORD),
+                       route_entry(12'hE01), route_entry(12'hE02), route_entry(12'hE03), route_entry(12'hE04)});
+    end else begin
+      ring.send_wait('{{OP_READ, 4'b0000, 4'd0, 4'd0}, {8'h00, REG_ID}});
+    end
+  endtask
+
+  // A header that the node samples in the first three ring cycles of a core
+  // reset may be taken and lost, as the interface allows.
+  task automatic judge_probe(bit sequenced, longint header_ps, bit loss_allowed, string label);
+    int outcome;
+    int reason;
+    longint sample_ps;
+    bit excused;
+    bit executed;
+    outcome = ring.last_outcome;
+    reason = ring.last_reason;
+    sample_ps = longint'(ring.head_time * 1000.0);
+    if (sample_ps != header_ps + 2000) begin
+      fail($sformatf("%s: header sampled at %0.3f ns, expected %0.3f ns", label, ring.head_time, real'(header_ps + 2000) / 1000.0));
+    end
+    excused = sample_ps - longint'(ring.core_fall_time * 1000.0) <= 12000;
+
+    case (outcome)
+      ring.TAKEN: probe_taken++;
+      ring.DROPPED: begin
+        probe_dropped++;
+        if (reason != 3) begin
+          fail($sformatf("%s: dropped with reason %0d", label, reason));
+        end
+      end
+      ring.LOST: begin
+        probe_lost++;
+        if (!loss_allowed) begin
+          fail($sformatf("%s: packet lost on the ring", label));
+        end
+      end
+      default: fail($sformatf("%s: packet passed by the unit", label));
+    endcase
+    if (outcome != ring.TAKEN) begin
+      ring.idle(12);
+      return;
+    end
+
+    // execution
+    if (sequenced) begin
+      logic [15:0] value;
+      ring.idle(10);
+      ring.read_register(REG_LAST_SEQ, value);
+      executed = value == probe_sequence + 16'd1;
+      if (!executed && value != probe_sequence) begin
+        fail($sformatf("%s: LAST_SEQ reads %04h, expected %04h or %04h", label, value, probe_sequence, probe_sequence + 16'd1));
+      end
+      probe_sequence = value;
+    end else begin
+      ring.idle(8);
+      for (int round = 0; round < 12 && ring.answers.size() == 0; round++) begin
+        ring.poll(1);
+      end
+      executed = ring.answers.size() > 0;
+      if (ring.answers.size() > 1 || (executed && ring.answers[0] != {REG_ID, 16'h4C50})) begin
+        fail($sformatf("%s: %0d READ results, the first %06h", label, ring.answers.size(), ring.answers[0]));
+      end
+      ring.answers.delete();
+    end
+    if (!executed && excused) begin
+      probe_excused++;
+    end else if (!executed) begin
+      probe_missed++;
+      $display("%s: %s taken, header sampled %0.1f ns after core_rst_n fell, not executed", label,
+               sequenced ? "L1 WRITE" : "READ", real'(sample_ps) / 1000.0 - ring.core_fall_time);
+    end
+  endtask
+
+  function automatic void clear_tally();
+    probe_taken = 0;
+    probe_dropped = 0;
+    probe_lost = 0;
+    probe_excused = 0;
+    probe_missed = 0;
+  endfunction
+
+  task automatic report_tally(string family, int cases);
+    $display("%s: %0d cases, %0d taken, %0d dropped, %0d lost on the ring, %0d taken and lost in the first ring cycles of a reset",
+             family, cases, probe_taken, probe_dropped, probe_lost, probe_excused);
+    if (probe_missed > 0) begin
+      fail($sformatf("%s: %0d of %0d taken packets did not execute", family, probe_missed, probe_taken));
+    end
+  endtask
+
+  // Core resets of three cycles, with gap and offset in core cycles. The
+  // header comes offset to offset + 1 cycles after the second reset ends.
+  task automatic core_pair(int gap, int offset, bit sequenced);
+    longint header_ps;
+    longint start_ps;
+    real first_rise;
+    real second_rise;
+    header_ps = ring_fall_ps + 4000 * (3 + (6 + gap + offset) * period_ps / 4000);
+    start_ps = header_ps - (7 + gap + offset) * period_ps;
+    fork
+      begin
+        #(real'(start_ps - now_ps()) / 1000.0);
+        pulse_core_reset(3);
+        first_rise = $realtime;
+        repeat (gap - 1) @(negedge core_clk);
+        pulse_core_reset(3);
+        second_rise = $realtime;
+      end
+      drive_probe(sequenced, header_ps);
+    join
+    judge_probe(sequenced, header_ps, 1'b0, $sformatf("core resets %0.1f ns apart, header %0.1f ns after the second",
+                                                      second_rise - 2.5 - first_rise, real'(header_ps) / 1000.0 - second_rise));
+  endtask
+
+  // Ring resets of three cycles, on ring falling edges. The first starts at
+  // an edge in the given fifth of the core cycle.
+  task automatic ring_pair(int gap, int offset, int phase, bit sequenced);
+    longint fall_ps;
+    longint header_ps;
+    fall_ps = ring_fall_ps + 4000;
+    while ((fall_ps % period_ps) * 5 / period_ps != phase) begin
+      fall_ps += 4000;
+    end
+    header_ps = fall_ps + 4000 * (6 + gap + offset);
+    fork
+      begin
+        #(real'(fall_ps - 1000 - now_ps()) / 1000.0);
+        pulse_ring_reset(3);
+        repeat (gap - 1) @(negedge ring_clk);
+        pulse_ring_reset(3);
+      end
+      drive_probe(sequenced, header_ps);
+    join
+    judge_probe(sequenced, header_ps, 1'b1, $sformatf("ring resets %0d cycles apart at core phase %0d/5, header %0d cycles after the second",
+                                                      gap, phase, offset));
+  endtask
+
+  task automatic run_reset_pairs();
+    int cases;
+    start_run(16'hD000);
+    probe_sequence = ring.sequence_of(ring.last_order());
+    cycles(20);
+
+    // core resets 9.2 to 20 ns apart, headers 0 to 20 ns after the second
+    for (int sequenced = 0; sequenced < 2; sequenced++) begin
+      clear_tally();
+      cases = 0;
+      for (int gap = 11; gap <= 24; gap++) begin
+        for (int offset = 0; offset < 24; offset += 2) begin
+          core_pair(gap, offset, sequenced[0]);
+          cases++;
+        end
+      end
+      report_tally(sequenced ? "core reset pairs, L1 WRITE" : "core reset pairs, READ", cases);
+    end
+
+    // After a ring reset the node takes nothing for about five ring cycles,
+    // so these headers run to 28 ns after the second.
+    for (int sequenced = 0; sequenced < 2; sequenced++) begin
+      clear_tally();
+      cases = 0;
+      for (int gap = 2; gap <= 5; gap++) begin
+        for (int offset = 0; offset <= 7; offset++) begin
+          for (int phase = 0; phase < 5; phase++) begin
+            ring_pair(gap, offset, phase, sequenced[0]);
+            cases++;
+          end
+        end
+      end
+      report_tally(sequenced ? "ring reset pairs, L1 WRITE" : "ring reset pairs, READ", cases);
+    end
+
+    ring.set_sequence(probe_sequence);
+    finish_run();
+  endtask
+
   task automatic run_bist();
+    start_run(16'h7000);
+    check_bist();
+    finish_run();
+  endtask
+
+  // a clean BIST run under traffic, and the tables and ports after it
+  task automatic check_bist();
     int start_count[PIPES];
     logic [15:0] status;
-    start_run(16'h7000);
     load_common(1, 8);
     ring.enable();
     ring.sync();
@@ -1556,7 +1897,6 @@ module celaeno_lpm_tb;
     end
     drain(1000);
     expect_register(REG_STATUS, 16'h0019, "STATUS after BIST and ENABLE");
-    finish_run();
   endtask
 
   // Faults planted in the macro models. Engines 0 to 3 are the partitions'
@@ -1707,6 +2047,7 @@ module celaeno_lpm_tb;
   task automatic run_bist_fault();
     planted_fault_t faults[$];
     start_run(16'hA000);
+    check_bist();
     ring.enable();
     ring.sync();
     cycles(20);

@@ -3,7 +3,7 @@
 const
   PIPES: 2;
   BANKS: 2;
-  FIFO_DEPTH: 2;
+  POOL_ENTRIES: 2;
   ROB_SLOTS: 3;
   DRAIN_WAIT: 12;
 
@@ -46,22 +46,25 @@ type
     entry_stage: lookup_t;
     decode_stage: lookup_t;
     request_stage: lookup_t;
-    credits: 0..FIFO_DEPTH;
+    credits: 0..POOL_ENTRIES;
     rob: array [slot_t] of rob_state_t;
     rob_head: slot_t;
     rob_count: 0..ROB_SLOTS;
 
-    -- top
-    fifo: array [0..FIFO_DEPTH - 1] of deep_entry_t;
-    fifo_slot: array [0..FIFO_DEPTH - 1] of slot_t;
-    fifo_count: 0..FIFO_DEPTH;
+    -- top, pool entries oldest first
+    pool: array [0..POOL_ENTRIES - 1] of deep_entry_t;
+    pool_slot: array [0..POOL_ENTRIES - 1] of slot_t;
+    pool_count: 0..POOL_ENTRIES;
     result_stage: slot_t;
   end;
 
 var
   pipes: array [pipe_t] of pipe_state_t;
   buckets: array [bank_t] of version_t;
-  round_robin: array [bank_t] of pipe_t;
+  -- Each bank's grant order starts at this pipe, which moves on by one
+  -- every cycle. Bank b starts at pipe b mod PIPES, so the pipe is
+  -- (cycle + b) mod PIPES without arithmetic on the scalarset.
+  first_pipe: array [bank_t] of pipe_t;
 
   -- sequencer
   enabled: boolean;
@@ -102,6 +105,18 @@ begin
   return enabled & !write_slot() & pipes[p].rob_count < ROB_SLOTS & pipes[p].credits > 0;
 end;
 
+function holds_entry(p: pipe_t; b: bank_t): boolean;
+begin
+  for i: 0..POOL_ENTRIES - 1 do
+    if i < pipes[p].pool_count then
+      if pipes[p].pool[i].bucket = b then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
 function command_wanted(): boolean;
 begin
   return !enabled | update_phase = L1_PENDING
@@ -124,15 +139,15 @@ begin
   clear_lookup(pipes[p].entry_stage);
   clear_lookup(pipes[p].decode_stage);
   clear_lookup(pipes[p].request_stage);
-  pipes[p].credits := FIFO_DEPTH;
+  pipes[p].credits := POOL_ENTRIES;
   for s: slot_t do
     pipes[p].rob[s] := SLOT_FREE;
   endfor;
   pipes[p].rob_head := 0;
   pipes[p].rob_count := 0;
-  undefine pipes[p].fifo;
-  undefine pipes[p].fifo_slot;
-  pipes[p].fifo_count := 0;
+  undefine pipes[p].pool;
+  undefine pipes[p].pool_slot;
+  pipes[p].pool_count := 0;
   undefine pipes[p].result_stage;
 end;
 
@@ -142,7 +157,7 @@ begin
   pipes[p].rob[slot] := SLOT_DONE;
 end;
 
--- The bucket write takes its bank's port ahead of the FIFO heads, so
+-- The bucket write takes its bank's port ahead of the pools, so
 -- arbitration runs after it has been decided. Every stage reads the state
 -- from the start of the cycle and the stages are updated from the ROB
 -- backwards, so each moves into a register that has just been emptied.
@@ -155,7 +170,9 @@ var
   bucket_write: boolean;
   write_bank: bank_t;
   slot_cycle: boolean;
+  bank_granted: array [pipe_t] of array [bank_t] of boolean;
   granted: array [pipe_t] of boolean;
+  taken: array [pipe_t] of 0..POOL_ENTRIES - 1;
   candidate: pipe_t;
   found: boolean;
   accept: array [pipe_t] of boolean;
@@ -198,32 +215,46 @@ begin
     update_phase := BUCKET_PENDING;
   endif;
 
-  -- bank arbitration over the FIFO heads
+  -- bank grants
   for p: pipe_t do
-    granted[p] := false;
+    for b: bank_t do
+      bank_granted[p][b] := false;
+    endfor;
   endfor;
   for b: bank_t do
     found := false;
     if bucket_write then
       found := write_bank = b;
     endif;
-    if !found then
-      for k: pipe_t do
-        candidate := (round_robin[b] + k) % PIPES;
-        if !found & pipes[candidate].fifo_count > 0 then
-          if pipes[candidate].fifo[0].bucket = b then
-            found := true;
-            granted[candidate] := true;
-            round_robin[b] := (candidate + 1) % PIPES;
-            assert buckets[b] = pipes[candidate].fifo[0].version "lookup reads a bucket that its L1 entry no longer points to";
-          endif;
+    for k: pipe_t do
+      candidate := (first_pipe[b] + k) % PIPES;
+      if !found & holds_entry(candidate, b) then
+        found := true;
+        bank_granted[candidate][b] := true;
+      endif;
+    endfor;
+  endfor;
+
+  -- Each pipe takes its oldest entry whose bank granted it. The other banks
+  -- that granted the pipe stay idle this cycle.
+  for p: pipe_t do
+    granted[p] := false;
+    for i: 0..POOL_ENTRIES - 1 do
+      if !granted[p] & i < pipes[p].pool_count then
+        if bank_granted[p][pipes[p].pool[i].bucket] then
+          granted[p] := true;
+          taken[p] := i;
+          assert buckets[pipes[p].pool[i].bucket] = pipes[p].pool[i].version "lookup reads a bucket that its L1 entry no longer points to";
         endif;
-      endfor;
-    endif;
+      endif;
+    endfor;
   endfor;
   if bucket_write then
     buckets[write_bank] := pending_entry.version;
   endif;
+  for b: bank_t do
+    first_pipe[b] := (first_pipe[b] + 1) % PIPES;
+  endfor;
 
   for p: pipe_t do
     alias pipe: pipes[p] do
@@ -240,25 +271,25 @@ begin
         undefine pipe.result_stage;
       endif;
 
-      -- request FIFO
+      -- request pool
       if granted[p] then
-        pipe.result_stage := pipe.fifo_slot[0];
-        for i: 1..FIFO_DEPTH - 1 do
-          if i < pipe.fifo_count then
-            pipe.fifo[i - 1] := pipe.fifo[i];
-            pipe.fifo_slot[i - 1] := pipe.fifo_slot[i];
+        pipe.result_stage := pipe.pool_slot[taken[p]];
+        for i: 1..POOL_ENTRIES - 1 do
+          if taken[p] < i & i < pipe.pool_count then
+            pipe.pool[i - 1] := pipe.pool[i];
+            pipe.pool_slot[i - 1] := pipe.pool_slot[i];
           endif;
         endfor;
-        pipe.fifo_count := pipe.fifo_count - 1;
-        undefine pipe.fifo[pipe.fifo_count];
-        undefine pipe.fifo_slot[pipe.fifo_count];
+        pipe.pool_count := pipe.pool_count - 1;
+        undefine pipe.pool[pipe.pool_count];
+        undefine pipe.pool_slot[pipe.pool_count];
         pipe.credits := pipe.credits + 1;
       endif;
       if pipe.request_stage.valid then
-        assert pipe.fifo_count < FIFO_DEPTH "request FIFO written when full";
-        pipe.fifo[pipe.fifo_count] := pipe.request_stage.target;
-        pipe.fifo_slot[pipe.fifo_count] := pipe.request_stage.slot;
-        pipe.fifo_count := pipe.fifo_count + 1;
+        assert pipe.pool_count < POOL_ENTRIES "request pool written when full";
+        pipe.pool[pipe.pool_count] := pipe.request_stage.target;
+        pipe.pool_slot[pipe.pool_count] := pipe.request_stage.slot;
+        pipe.pool_count := pipe.pool_count + 1;
       endif;
 
       -- decode
@@ -322,7 +353,8 @@ endruleset;
 
 -- A core reset empties every pipeline and queue and keeps the tables. The
 -- command that was executing is sent again after the ENABLE, and the drain
--- wait is treated as passed because no lookup survives the reset.
+-- wait is treated as passed because no lookup survives the reset. The grant
+-- rotation runs on, which covers any phase that the RTL restarts from.
 rule "core reset"
   reset_allowed
 ==>
@@ -330,9 +362,6 @@ begin
   reset_allowed := false;
   for p: pipe_t do
     empty_pipe(p);
-  endfor;
-  for b: bank_t do
-    round_robin[b] := 0;
   endfor;
   enabled := false;
   if update_phase = L1_SLOT | update_phase = L1_WRITING then
@@ -346,6 +375,8 @@ begin
 end;
 
 startstate "tables loaded"
+var
+  numbered: 0..BANKS;
 begin
   undefine buckets;
   for b: bank_t do
@@ -355,7 +386,11 @@ begin
         buckets[b] := v;
       endif;
     endfor;
-    round_robin[b] := 0;
+  endfor;
+  numbered := 0;
+  for b: bank_t do
+    first_pipe[b] := numbered % PIPES;
+    numbered := numbered + 1;
   endfor;
   for p: pipe_t do
     empty_pipe(p);
@@ -374,8 +409,8 @@ end;
 invariant "L1 copies agree"
   forall p: pipe_t do pipes[p].l1 = pipes[0].l1 endforall;
 
-invariant "credits cover the FIFO"
-  forall p: pipe_t do pipes[p].fifo_count <= FIFO_DEPTH - pipes[p].credits endforall;
+invariant "credits cover the pool"
+  forall p: pipe_t do pipes[p].pool_count <= POOL_ENTRIES - pipes[p].credits endforall;
 
 liveness "every pipe drains and gets its credits back"
-  forall p: pipe_t do pipes[p].rob_count = 0 & pipes[p].credits = FIFO_DEPTH endforall;
+  forall p: pipe_t do pipes[p].rob_count = 0 & pipes[p].credits = POOL_ENTRIES endforall;

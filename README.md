@@ -45,7 +45,7 @@ S31.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Lookup rate, slowest pipe, half deep, one update per 1,000 cycles | at least 0.992 | 0.999 | bench `throughput` |
-| Deep latency without contention | at most 14 cycles | 13 | bench `latency` |
+| Deep latency without contention | at most 14 cycles | 13 | bench `throughput` |
 | Setup, slow corner, 5% OCV, 25 ps uncertainty | no negative slack | partition +5.6 ps; top +1.2 ps (`u_pipe2/scan_out[1]` to `scan_out[9]`); flat in `func` and `bist`: +9.2 ps between the levels (`scan_in[10]` into `u_pipe2`), +33.5 ps inside the top, +97.8 ps inside the partitions | S30, S31, D6 (`flat_timing`) |
 | Hold, fast corner | no negative slack | partition +8.3 ps; top +1.8 ps; flat in every mode: +2.7 ps between the levels, +8.5 ps inside the top, +8.9 ps inside the partitions | S30, S31, D6 (`flat_timing`) |
 | Setup and hold with the static drop at 1.25x virus power, flat | no negative slack, insertion at most 595 ps, skew at most 100 ps | setup +0.2 ps SS between the levels (`scan_in[10]` into `u_pipe2`), +3.1 ps inside the top; hold +2.8 ps FF, +23.9 ps SS; insertion 482.6 ps SS, 323.0 ps FF; skew 87.2 ps SS, 78.0 ps FF (release 1.0: setup -24.7 ps, D1) | D6 (`drop_timing`, `drop_clock`) |
@@ -209,8 +209,8 @@ The test command, which CI runs, is
 
 It runs `signoff run signoff/celaeno_lpm.toml --only lock,design,bench,mutants,coverage`,
 the partition's flow through placement, the early sign-off of both levels,
-`scripts/check_floorplan.py` on the placed partition and the four-state
-reset check. It takes about 10 minutes.
+`scripts/check_floorplan.py` on the placed partition, the four-state
+reset check and the spine's directed test. It takes about 10 minutes.
 
 Other targets:
 
@@ -225,6 +225,7 @@ Other targets:
 | `make model` | the Murphi and Python models |
 | `make sensitivity` | the delay ratio of each cell class at 1, 2 and 3% less supply, from ngspice on the kit's transistor models at the signed-off netlists' slews and loads; fails when `flow/supply_sensitivity.csv` differs |
 | `make formal` | the proof that control mutant 92 changes no top-level port |
+| `make spine-test` | the directed test of the spine's request pools alone in Verilator (`tests/spine_pool.sh`): every request served once with its slot and hop, at most one request a pipe and one grant a bank per cycle, at most 64 cycles of wait, and at least 0.992 lookups per cycle on identical streams with repeats |
 | `make x-check` | the four-state reset check in Icarus (`tests/x_check.sh`), with both resets low together for three `ring_clk` cycles and then each release order; `make ci` and `make checks` run it too |
 
 Every stage writes under `build/` and reruns only when the content of its
