@@ -22,7 +22,47 @@ proc repair_design {args} {
     lset args [expr {$index + 1}] $::env(TOP_ECO_SLEW_MARGIN_PCT)
   }
   repair_design_stage {*}$args
+  eco_mend_slew
 }
+
+# The repair estimates a net that it would buffer from placement, so an untouched wire
+# whose extracted slew is over the limit can pass as repaired unchanged. In runs R21 and
+# R22 the router took the 85 um wire from a BUFx24 at the south edge to u_pipe3/scan_in[1]
+# on layers that gave it 18.4 fF and 113.7 ps at the pin, against 12.2 fF and 70.9 ps on
+# the same run of wire to scan_in[0], and the repair left it so. Each input pin still
+# over its limit on the extracted routes gets a buffer halfway along its wire.
+proc eco_mend_slew {} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set report [file join $::reports 6_3_eco_slew.txt]
+  report_check_types -max_slew -violators > $report
+  set channel [open $report]
+  set lines [split [read $channel] \n]
+  close $channel
+  set count 0
+  foreach line $lines {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set load [$block findITerm $name]
+    if {$load eq "NULL" || ![$load isInputSignal]} {
+      utl::warn FLW 43 "ECO slew mend: $name is not an input pin of a cell, left as it is"
+      continue
+    }
+    set driver [[$load getNet] getFirstOutput]
+    lassign [$load getAvgXY] ok load_x load_y
+    lassign [$driver getAvgXY] ok driver_x driver_y
+    set x [expr {($load_x + $driver_x) / 2.0 / $micron}]
+    set y [expr {($load_y + $driver_y) / 2.0 / $micron}]
+    set buffer "eco_slew_$count"
+    insert_buffer -buffer_cell $::eco_slew_buffer -load_pins [get_pins $name] \
+      -location [list $x $y] -buffer_name $buffer -net_name "${buffer}_net"
+    utl::info FLW 44 "ECO slew mend: $buffer placed at ([format %.1f $x], [format %.1f $y]) um before $name"
+    incr count
+  }
+  utl::info FLW 45 "$count ECO slew buffers inserted by name"
+}
+set ::eco_slew_buffer BUFx12_ASAP7_75t_R
 
 proc eco_hold_violators {} {
   set pins {}
