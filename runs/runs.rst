@@ -2,7 +2,9 @@ Runs
 ====
 
 The RTL was frozen at commit 94a0605, after run T4's stitch asked for a
-tenth ``core_clk`` scan chain. Runs from T4 on are on the frozen RTL.
+tenth ``core_clk`` scan chain. Runs from T4 to R22 are on the frozen RTL
+with the two changes that the README lists, and runs from P19 on on the RTL
+of commit 9dc4fa2 (request pools and the reset handshake's hold bits).
 
 Every flow run that decided something, newest last. Timing is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on the fakeram views and 25 ps
@@ -1283,3 +1285,43 @@ cells without macros. Each run has a record beside this table.
      - 0
      - FAIL: crossings (16 scan_in ports), electrical (1 pin), levels, record
      - :doc:`r21_incremental_eco`
+   * - P18
+     - lpm_pipe
+     - synthesis to final (clean build, 40% of slew margin)
+     - +5.7
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 7,195, 1,010.4
+     - :doc:`r22_slew_mend`
+   * - T21
+     - celaeno_lpm
+     - place
+     - +39.5
+     - 0
+     - +1.4 (FF)
+     - 
+     - 
+     - 27,522, 4,901.9
+     - :doc:`r22_slew_mend`
+   * - C19
+     - celaeno_lpm
+     - cts
+     - +14.3
+     - 0
+     - +5.0 (FF)
+     - 
+     - 
+     - 30,589, 5,303.5
+     - :doc:`r22_slew_mend`
+   * - R22
+     - celaeno_lpm
+     - route, eco and final (the slew miss at ``u_pipe3/scan_in[1]`` again)
+     - +40.2
+     - 0
+     - +1.9 (FF)
+     - 0
+     - 0
+     - 32,150, 5,434.2
+     - :doc:`r22_slew_mend`

@@ -30,6 +30,7 @@ ROLES = (
     ("clock", "clock tree cells", r"clkbuf_.*|clkload\d+|clkbranch_.*"),
     ("scan", "scan feeds and test-enable buffers", r"scanfeed_.*|scan_en_buffer\d+_\d+|.*_se_buffer"),
     ("port", "port buffers", r"(input|output)\d+"),
+    ("eco_slew", "slew buffers (ECO by name)", r"eco_slew_\d+"),
     ("repeater", "repeaters and setup buffers", r"(place|wire|rebuffer|load_slew|split|max_cap|max_length|clone)\d+"
                                                 r"|.*_buffer\d+_\d+"),
 )

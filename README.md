@@ -194,12 +194,14 @@ c0b00ad, 1850026).
 The RTL was frozen at commit 94a0605. Its last change gave the top a tenth
 `core_clk` scan chain, because nine chains would have held 802 flops each.
 From here on, an RTL change needs a reason from a report, a review row or a
-failing test, named in its commit message. Two have been made since:
+failing test, named in its commit message. Four have been made since:
 
 | Commit | Change | Reason |
 |---|---|---|
 | 8740b27 | each bucket bank keeps its own copy of the BIST-active register and selects its own write data | run S4: -46.3 ps setup from the one register at the spine's south end to bank 0's write data (DR-6) |
 | ec2058b | the spine's check that every copy equals the engine's register waits for eight reset cycles and is left out of synthesis | run S5: `gatesim` failed at seeds 2 and 3, whose registers start random |
+| 207ca7e | each side of the ring FIFOs' reset handshake sends a hold bit, and the other side stays inactive with its pointers cleared while it sees it | bench test `reset_pairs`: a READ taken after the second of two close core resets was never answered (design review A-3) |
+| 9dc4fa2 | each pipe's deep request FIFO at the top becomes a 16-entry pool that requests leave in any order, with a rotating bank grant and the oldest granted request taken | bench test `locality`: 0.9729 lookups per cycle on identical streams with repeated lookups, against 0.992 (design review A-2) |
 
 ## Using it
 
