@@ -17,7 +17,7 @@ TARGETS := $(STAGES) views
 
 include flow/asap7.mk
 
-.PHONY: all ci ci-check x-check spine-test model formal bench early kit FORCE $(LEVELS) \
+.PHONY: all ci ci-check x-check saturation spine-test model formal bench early kit FORCE $(LEVELS) \
   $(foreach level,$(LEVELS),$(addprefix $(level)-,$(TARGETS)))
 
 all: $(LEVELS)
@@ -89,11 +89,15 @@ ci-check: lpm_pipe-place
 x-check:
 	bash tests/x_check.sh
 
+# Both error counters driven to saturation in Verilator, too long for sign-off's bench
+saturation:
+	bash tests/saturation.sh
+
 # Directed test of the spine's request pools alone, in Verilator
 spine-test:
 	bash tests/spine_pool.sh
 
-ci: bench early ci-check x-check spine-test
+ci: bench early ci-check x-check saturation spine-test
 
 # Whole sign-off of both levels, the supply sensitivity of the signed-off netlists, then
 # the project's own checks. This takes hours and stays outside CI. RECORD=--record writes

@@ -24,6 +24,7 @@ declare -A commands=(
   [scan_shift]="python3 scripts/scan_shift.py"
   [scan_isolation]="python3 scripts/scan_isolation.py"
   [x_check]="bash tests/x_check.sh"
+  [saturation]="bash tests/saturation.sh"
   [gatesim_bist]="python3 scripts/gatesim_bist.py"
   [drop_map]="$openroad scripts/drop_map.py $top $pipe build/celaeno_lpm/6_final.odb build/lpm_pipe/6_final.odb $out/drop_map.csv"
   [drop_timing]="env $drop FLAT_OUT=build/checks_drop scripts/flat_sta.sh flat_timing"
@@ -31,7 +32,7 @@ declare -A commands=(
   [drop_clock]="env $drop FLAT_OUT=build/checks_drop scripts/flat_sta.sh flat_clock"
 )
 order=(macro_power ir_drop_sum virus_activity layout_pipe layout_top flat_timing flat_functional flat_clock
-       bist_active_paths scan_shift scan_isolation x_check gatesim_bist drop_map drop_timing drop_functional drop_clock)
+       bist_active_paths scan_shift scan_isolation x_check saturation gatesim_bist drop_map drop_timing drop_functional drop_clock)
 [ $# -gt 0 ] && order=("$@")
 
 status=0

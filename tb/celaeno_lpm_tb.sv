@@ -356,12 +356,16 @@ module celaeno_lpm_tb;
 
   task automatic finish_run();
     logic [15:0] frame_errors;
+    int frame_low;
+    int frame_high;
     int judged;
     drain(4000);
     ring.read_register(REG_FRAME_ERRORS, frame_errors);
-    if (int'(frame_errors) < ring.frame_errors_low || int'(frame_errors) > ring.frame_errors_high) begin
+    frame_low = (ring.frame_errors_low < 65535) ? ring.frame_errors_low : 65535;
+    frame_high = (ring.frame_errors_high < 65535) ? ring.frame_errors_high : 65535;
+    if (int'(frame_errors) < frame_low || int'(frame_errors) > frame_high) begin
       fail($sformatf("FRAME_ERRORS reads %0d, expected %0d to %0d from the packets taken", frame_errors,
-                     ring.frame_errors_low, ring.frame_errors_high));
+                     frame_low, frame_high));
     end
 
     // Without a reset or a refused packet, every command runs the first time.
@@ -487,7 +491,7 @@ module celaeno_lpm_tb;
   initial begin
     $display("test %s, core_clk period %0.3f ns", test, period_ns);
     if (!(test inside {"smoke", "latency", "throughput", "locality", "virus", "ordering", "conflicts", "core_reset",
-                       "ring_reset", "reset_pairs", "bist", "bist_fault", "commands", "drain"})) begin
+                       "ring_reset", "reset_pairs", "bist", "bist_fault", "commands", "drain", "saturation"})) begin
       fail($sformatf("unknown test %s", test));
       $finish;
     end
@@ -507,11 +511,17 @@ module celaeno_lpm_tb;
   initial if (test == "bist_fault") run_bist_fault();
   initial if (test == "commands") run_commands();
   initial if (test == "drain") run_drain();
+  initial if (test == "saturation") run_saturation();
 
   // watchdog
   initial begin
     real limit_us;
-    limit_us = (test == "reset_pairs") ? 200.0 : 100.0;
+    limit_us = 100.0;
+    if (test == "reset_pairs") begin
+      limit_us = 200.0;
+    end else if (test == "saturation") begin
+      limit_us = 1500.0;
+    end
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: run did not finish in %0.0f us", limit_us));
     $finish;
@@ -2289,6 +2299,69 @@ module celaeno_lpm_tb;
       end
     end
     drain(1000);
+    finish_run();
+  endtask
+
+  // a train of bad packets, every one taken
+  task automatic bad_train(logic [15:0] words[$], int count, string label, inout int taken);
+    int drops;
+    drops = ring.drops_by_reason[1] + ring.drops_by_reason[2] + ring.drops_by_reason[3];
+    ring.send_train(words, count);
+    drops = ring.drops_by_reason[1] + ring.drops_by_reason[2] + ring.drops_by_reason[3] - drops;
+    if (drops != 0) begin
+      fail($sformatf("%0d of %0d %s dropped", drops, count, label));
+    end
+    taken += count - drops;
+  endtask
+
+  // Both error counters stop at 0xFFFF. The bad frames are lone L1 WRITE
+  // headers of two ring cycles each and the refused commands ENABLEs with a
+  // sequence gap, of three, so the run covers about 1.3 ms.
+  task automatic run_saturation();
+    logic [15:0] header[$];
+    logic [15:0] gap_enable[$];
+    logic [15:0] last_sequence;
+    int short_taken;
+    int gaps_taken;
+    real start_ns;
+    start_run(16'h6000);
+    last_sequence = ring.sequence_of(ring.last_order());
+    expect_register(REG_FRAME_ERRORS, 16'h0000, "FRAME_ERRORS after reset");
+    expect_register(REG_SEQ_ERRORS, 16'h0000, "SEQ_ERRORS after reset");
+
+    // FRAME_ERRORS
+    short_taken = 0;
+    gaps_taken = 0;
+    start_ns = $realtime;
+    header = '{{OP_L1_WRITE, 4'b0000, 4'd0, 4'd0}};
+    bad_train(header, 65534, "short packets", short_taken);
+    expect_register(REG_FRAME_ERRORS, 16'hFFFE, "FRAME_ERRORS after 65,534 short packets");
+    bad_train(header, 1, "short packets", short_taken);
+    expect_register(REG_FRAME_ERRORS, 16'hFFFF, "FRAME_ERRORS after 65,535 short packets");
+    bad_train(header, 4, "short packets", short_taken);
+    expect_register(REG_FRAME_ERRORS, 16'hFFFF, "FRAME_ERRORS after 65,539 short packets");
+    expect_register(REG_SEQ_ERRORS, 16'h0000, "SEQ_ERRORS after the short packets");
+    expect_register(REG_LAST_SEQ, last_sequence, "LAST_SEQ after the short packets");
+
+    // SEQ_ERRORS
+    gap_enable = '{{OP_ENABLE, 4'b0000, 4'd0, 4'd0}, ring.sequence_of(ring.last_order() + 2)};
+    bad_train(gap_enable, 65534, "sequence gaps", gaps_taken);
+    expect_register(REG_SEQ_ERRORS, 16'hFFFE, "SEQ_ERRORS after 65,534 sequence gaps");
+    bad_train(gap_enable, 1, "sequence gaps", gaps_taken);
+    expect_register(REG_SEQ_ERRORS, 16'hFFFF, "SEQ_ERRORS after 65,535 sequence gaps");
+    bad_train(gap_enable, 4, "sequence gaps", gaps_taken);
+    expect_register(REG_SEQ_ERRORS, 16'hFFFF, "SEQ_ERRORS after 65,539 sequence gaps");
+    expect_register(REG_LAST_SEQ, last_sequence, "LAST_SEQ after the sequence gaps");
+    expect_register(REG_STATUS, 16'h0000, "STATUS after the refused ENABLEs");
+
+    // The next number in sequence still executes.
+    ring.enable();
+    ring.sync();
+    expect_register(REG_LAST_SEQ, last_sequence + 16'd1, "LAST_SEQ after ENABLE");
+    expect_register(REG_SEQ_ERRORS, 16'hFFFF, "SEQ_ERRORS after ENABLE");
+    expect_register(REG_FRAME_ERRORS, 16'hFFFF, "FRAME_ERRORS after ENABLE");
+    $display("%0d short packets and %0d sequence gaps taken in %0.1f us", short_taken, gaps_taken,
+             ($realtime - start_ns) / 1000.0);
     finish_run();
   endtask
 

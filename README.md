@@ -229,6 +229,7 @@ Other targets:
 | `make formal` | the proof that control mutant 92 changes no top-level port |
 | `make spine-test` | the directed test of the spine's request pools alone in Verilator (`tests/spine_pool.sh`): every request served once with its slot and hop, at most one request a pipe and one grant a bank per cycle, at most 64 cycles of wait, and at least 0.992 lookups per cycle on identical streams with repeats |
 | `make x-check` | the four-state reset check in Icarus (`tests/x_check.sh`), with both resets low together for three `ring_clk` cycles and then each release order; `make ci` and `make checks` run it too |
+| `make saturation` | the bench's `saturation` run in Verilator (`tests/saturation.sh`), about 1.3 ms of ring traffic that takes FRAME_ERRORS and SEQ_ERRORS to 0xFFFF (`make ci` and `make checks` run it too) |
 
 Every stage writes under `build/` and reruns only when the content of its
 inputs changed.
@@ -262,6 +263,7 @@ run on the D1 build, and the four-state check in `tests/scripts/x_check.sh`).
 | Scan isolation | `scripts/scan_isolation.py` | with `scan_en` low, toggling every `scan_in` port changes no register, macro word or output of the final netlists in the bench's smoke and BIST runs |
 | Gate-level BIST | `scripts/gatesim_bist.py` | the bench's BIST run on the final netlists, all 40 macros |
 | Four-state reset | `tests/x_check.sh` | no control output (`pK_req_ready`, `pK_rsp_valid`, `scan_out`, `ring_out_valid`) or FIFO enable unknown in Icarus after both resets have been low together for three `ring_clk` cycles, in either release order, and a READ of ID answered |
+| Error counter saturation | `tests/saturation.sh` | FRAME_ERRORS and SEQ_ERRORS read 0xFFFE after 65,534 header-only packets or sequence gaps and 0xFFFF after 65,535 and 65,539, with LAST_SEQ unchanged, in the bench's `saturation` run |
 | Drop map | `scripts/drop_map.py` | every instance of both levels has a VDD drop and a VSS rise in the sign-off runs' voltage maps |
 | Hand-off models | `scripts/views_check.py`, run by `make views` | the partition's slow and fast models equal the abstract that the top is signed off with, to 0.01 ps on every table value, and each level's read-back slack equals its sign-off's, to 1 ps |
 | Timing under drop | `scripts/flat_sta.sh flat_timing` and `flat_clock` with `FLAT_DROP_SCALE=1.25` | flat timing and clock with each instance's drop at 1.25 times the virus power as a delay derate (`scripts/drop_derate.tcl`) |
