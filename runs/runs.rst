@@ -1325,3 +1325,83 @@ cells without macros. Each run has a record beside this table.
      - 0
      - 32,150, 5,434.2
      - :doc:`r22_slew_mend`
+   * - P19
+     - lpm_pipe
+     - synthesis to final (first release run of release 1.2, 864c803)
+     - +5.7
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 7,195, 1,010.4
+     - :doc:`r23_release_run`
+   * - T22
+     - celaeno_lpm
+     - place
+     - +45.4
+     - 0
+     - +13.6 (FF)
+     - 
+     - 
+     - 31,233, 5,495.1
+     - :doc:`r23_release_run`
+   * - C20
+     - celaeno_lpm
+     - cts (every miss from ``scan_en``, which only the flow times at 1.2 GHz)
+     - -24.2
+     - -170.6
+     - +4.5 (FF)
+     - 
+     - 
+     - 33,997, 5,895.6
+     - :doc:`r23_release_run`
+   * - R23
+     - celaeno_lpm
+     - route, eco and final
+     - +30.8
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 35,322, 6,011.2
+     - :doc:`r23_release_run`
+   * - S34
+     - lpm_pipe
+     - sign-off of P19
+     - +5.6
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 passed
+     - :doc:`r23_release_run`
+   * - S35
+     - celaeno_lpm
+     - sign-off of R23 (make signoff then stopped at the stale supply sensitivity)
+     - +30.8
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 passed; 189.31 mW
+     - :doc:`r23_release_run`
+   * - D7
+     - both
+     - own checks on the R23 build (dea3bf3)
+     - +30.8 flat, +6.1 with the drop
+     - 0
+     - +5.0 (FF)
+     - 
+     - 
+     - 18 of 18 pass
+     - :doc:`r23_release_run`
+   * - L12
+     - lpm_pipe
+     - release run on P19
+     - +5.6
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 passed
+     - :doc:`r23_release_run`

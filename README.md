@@ -9,72 +9,148 @@ first-level table in eight `fakeram_256x64` macros, and routes longer than
 match is returned to the pipe's reorder buffer. Tables are loaded through a
 16-bit register ring at 250 MHz.
 
-![Top level, routed (run R20, release 1.1)](runs/celaeno_lpm_route.png)
+![Top level, routed (run R23, release 1.2)](runs/celaeno_lpm_route.png)
 
-**Release 1.1 is commit 0eb7a2b.** Both levels say SIGNOFF PASS on one
-`make signoff RECORD=--record` from a clean checkout of that commit with an
-empty build folder, beside the locked limits so that `lock` is judged (flow
-runs P17, T19, C17 and R20, sign-offs S30 and S31; record
-`runs/r20_release_run.rst`), and the project's own checks (`scripts/checks.sh`,
-run by that `make`) all pass on it: flat timing between the levels, and
-setup, hold, insertion and skew with each cell's static drop at 1.25 times
-the virus power (D6). Its release runs L10 and L11 (`--release`) say SIGNOFF
-PASS at both levels, and `make views` built every view of both levels on
-its build and read each back. The release's hand-off views are those of
-`make views` of commit 5e8bc26 on that same build: the view script of
-0eb7a2b counted the constraints' 10 fF output load twice in both levels'
-timing models (see Release). Every figure below comes from that run unless
-it names another; the commits after 0eb7a2b change only records, documents
-and that view script.
+**Release 1.2 is not declared yet.** Its first release run, a clean clone
+of commit 864c803 beside the locked limits with an empty build folder, built
+both levels (runs P19, T22, C20, R23) and both sign-offs said SIGNOFF PASS
+(S34, S35), but `make signoff RECORD=--record` then stopped at the supply
+sensitivity, whose committed table came from release 1.1's netlists
+(`runs/r23_release_run.rst`). Commit dea3bf3 carries the table regenerated
+from S34's and S35's netlists. On the R23 build with that table, every own
+check of `scripts/checks.sh` passed (D7) and the partition's release run L12
+said SIGNOFF PASS. The release itself is one more clean run of dea3bf3.
+Every figure below comes from S34, S35 and D7 unless it names another run.
 
-Release 1.0 (commit 25f935f, record `runs/r13_release_run.rst`) met every
-target that a run measured then, but missed timing under the drop by
-24.7 ps of setup (run D1, `runs/d1_drop_timing.rst`). Release 1.1 closes it
-with scan feeds on the long scan wires, 2.0 um M8 and M9 straps, finer
-balance of the partitions' clock branches and a trim of those branches by
-Vt swap on the final routes (`runs/r17_attempt2.rst`).
+**Release 1.1 is commit 0eb7a2b** (record `runs/r20_release_run.rst`,
+section Release 1.1 below).
 
 ## Targets and results
 
-Each figure names the run that made it; all come from the release run of
-0eb7a2b (`runs/r20_release_run.rst`) unless another run is named. "D6" is
-the project's own checks of that run; "bench", "mutants" and "coverage" are
-those items of S31 and S30. `runs/signoff.csv` holds the figures of S30 and
-S31.
+"D7" is the project's own checks on the R23 build; "bench", "mutants" and
+"coverage" are those items of S35 and S34. `runs/signoff.csv` holds the
+figures of S34 and S35.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lookup rate, slowest pipe, half deep, one update per 1,000 cycles | at least 0.992 | 0.999 | bench `throughput` |
+| Lookup rate, slowest pipe, half deep, one update per 1,000 cycles | at least 0.992 | 0.999 with independent streams; 0.9988 with identical streams on all four pipes and a lookup repeating the one before with probability 1/8 | bench `throughput`, `locality` |
 | Deep latency without contention | at most 14 cycles | 13 | bench `throughput` |
-| Setup, slow corner, 5% OCV, 25 ps uncertainty | no negative slack | partition +5.6 ps; top +1.2 ps (`u_pipe2/scan_out[1]` to `scan_out[9]`); flat in `func` and `bist`: +9.2 ps between the levels (`scan_in[10]` into `u_pipe2`), +33.5 ps inside the top, +97.8 ps inside the partitions | S30, S31, D6 (`flat_timing`) |
-| Hold, fast corner | no negative slack | partition +8.3 ps; top +1.8 ps; flat in every mode: +2.7 ps between the levels, +8.5 ps inside the top, +8.9 ps inside the partitions | S30, S31, D6 (`flat_timing`) |
-| Setup and hold with the static drop at 1.25x virus power, flat | no negative slack, insertion at most 595 ps, skew at most 100 ps | setup +0.2 ps SS between the levels (`scan_in[10]` into `u_pipe2`), +3.1 ps inside the top; hold +2.8 ps FF, +23.9 ps SS; insertion 482.6 ps SS, 323.0 ps FF; skew 87.2 ps SS, 78.0 ps FF (release 1.0: setup -24.7 ps, D1) | D6 (`drop_timing`, `drop_clock`) |
-| Clock insertion, flat | at most 595 ps | 469.3 ps SS, 316.9 ps FF | D6 (`flat_clock`) |
-| Clock skew, flat | at most 100 ps | 82.0 ps SS, 75.5 ps FF | D6 (`flat_clock`) |
-| Clock slew | at most 60 ps | partition 50.5 ps, top 45.4 ps at TT | S30, S31 |
-| Partition utilization | 53% | 53.3% routed, without fill | P17, D6 (`layout_figures.py`) |
-| SLVT share | at most 28% of cells | 1.5% partition, 4.6% top | D6 (`layout_figures.py`) |
-| Channels | at most 12 um | 10.0 um partition, 10.8 um top | D6 (`layout_figures.py`) |
-| Static IR drop, partition at virus power | at most 0.4% | 0.191% (VDD), 0.183% (VSS) | S30 |
-| Static IR drop, top at virus power | at most 2.0% | 0.823% on VDD, 0.877% on VSS | S31 |
-| IR sum of both levels at virus power | at most 2.4% (3% at 1.25x) | 0.970% at worst (`u_pipe2`, VSS), 1.212% at 1.25x | D6 (`ir_sum.py`) |
-| Electrical | slew and load within the limits | met at both levels, the partition pins' 100 ps slew limit included | S30, S31 |
-| Routing | M1 to M6 in a partition, M7 at the top | partition 0 violations; top on M2 to M7, 0 violations | S30, S31 |
-| DRC, LVS | clean | both pass at both levels | S30, S31 |
-| Macro power | 2.5 and 8 mW per fakeram, each partition at its own power | met at both levels; 187.62 mW at the top, 24.73 mW per partition | S30, S31, D6 (`macro_power.py`) |
-| Scan | at most 800 flops a chain, one domain | 27 chains shift on the final netlists, 12,899 flops | D6 (`scan_shift.py`) |
-| BIST on the final netlists | all 40 macros | March C- on 32 L1 macros and 8 banks, bench passes | D6 (`gatesim_bist.py`) |
-| Cells | about 98,000 placed | 64,795 (4 x 7,195 + 36,015) | P17, R20 |
-| Mutants, coverage | 85% of 30, 70% of 20 control; 90% lines and branches | top 30 of 30, 19 of 20 (mutant 92, `rtl/lpm_bist.sv:74` in `u_pipe3`'s engine, survives and is proved to change no top-level port, `make formal`); partition 30 of 30, 20 of 20; lines 100%, branches 99.68% top and 100% partition | S31, S30, `tests/formal` |
+| Setup, slow corner, 5% OCV, 25 ps uncertainty | no negative slack | partition +5.6 ps; top +30.8 ps (`u_spine.g_bank[1].u_bank.captured_suffix[12]_reg` to `u_spine.bank_hop[21]_reg`); flat in `func` and `bist`: +35.0 ps between the levels (`u_pipe0/dreq_valid` into the request pool), +30.8 ps inside the top, +97.8 ps inside the partitions; `shift` +461.2 ps | S34, S35, D7 (`flat_timing`) |
+| Hold, fast corner | no negative slack | partition +8.3 ps; top +5.0 ps; flat in every mode: +22.2 ps between the levels, +5.0 ps inside the top, +8.7 ps inside the partitions | S34, S35, D7 (`flat_timing`) |
+| Setup and hold with the static drop at 1.25x virus power, flat | no negative slack, insertion at most 595 ps, skew at most 100 ps | setup +6.1 ps SS inside the top (`bwr_bucket[8]_reg` into the request pool), +15.5 ps between the levels; hold +5.0 ps FF, +12.9 ps SS; insertion 487.5 ps SS, 312.3 ps FF; skew 86.5 ps SS, 65.9 ps FF | D7 (`drop_timing`, `drop_clock`) |
+| Clock insertion, flat | at most 595 ps | 475.6 ps SS, 307.5 ps FF | D7 (`flat_clock`) |
+| Clock skew, flat | at most 100 ps | 85.7 ps SS, 66.2 ps FF | D7 (`flat_clock`) |
+| Clock slew | at most 60 ps | partition 50.5 ps, top 47.5 ps at TT | S34, S35 |
+| Partition utilization | 53% | 53.3% routed, without fill | P19, D7 (`layout_figures.py`) |
+| SLVT share | at most 28% of cells | 1.5% partition, 4.8% top | D7 (`layout_figures.py`) |
+| Channels | at most 12 um | 10.0 um partition, 10.8 um top | D7 (`layout_figures.py`) |
+| Static IR drop, partition at virus power | at most 0.4% | 0.191% (VDD), 0.183% (VSS) | S34 |
+| Static IR drop, top at virus power | at most 2.0% | 0.834% on VDD, 0.947% on VSS | S35 |
+| IR sum of both levels at virus power | at most 2.4% (3% at 1.25x) | 0.971% at worst (`u_pipe2`, VSS), 1.214% at 1.25x | D7 (`ir_sum.py`) |
+| Electrical | slew and load within the limits | met at both levels, the partition pins' 100 ps slew limit included | S34, S35 |
+| Routing | M1 to M6 in a partition, M7 at the top | partition 0 violations; top on M2 to M7, 0 violations | S34, S35 |
+| DRC, LVS | clean | both pass at both levels | S34, S35 |
+| Macro power | 2.5 and 8 mW per fakeram, each partition at its own power | met at both levels; 189.31 mW at the top, 24.73 mW per partition | S34, S35, D7 (`macro_power.py`) |
+| Scan | at most 800 flops a chain, one domain | 27 chains shift on the final netlists, 13,537 flops, at most 787 a chain | D7 (`scan_shift.py`) |
+| BIST on the final netlists | all 40 macros | March C- on 32 L1 macros and 8 banks, bench passes | D7 (`gatesim_bist.py`) |
+| Cells | about 98,000 placed | 64,102 (4 x 7,195 + 35,322) | P19, R23 |
+| Mutants, coverage | 85% of 30, 70% of 20 control; 90% lines and branches | top 30 of 30, 18 of 20 (survivors 92 and 108, below); partition 30 of 30, 20 of 20; lines 100%, branches 99.69% top and 100% partition | S35, S34 |
 
 Cell counts at first synthesis, with `PIVOTS` = 6 (the largest allowed, and
 the nearest to the planned size): `lpm_pipe` 5,437 cells against 20,000
-planned, and the top's own logic 23,126 cells against 18,000. The partition
+planned, and the top's own logic 23,126 cells against 18,000 (29,022 in
+S35's count with the request pools; release 1.1: 25,246). The partition
 is small because its function is a port register, an L1 read select, a
 32-slot reorder buffer and a BIST engine beside eight macros. Nothing was
 added to reach a size.
 
-## Release
+## Release 1.2
+
+Release 1.2 changes the following against release 1.1.
+
+- **RTL.** Each pipe's deep requests wait in a 16-entry pool that they leave
+  in any order, with a bank grant that rotates every cycle and the oldest
+  granted request taken (design review A-2). On identical streams with
+  repeated lookups the slowest pipe went from 0.9729 to 0.9988 lookups per
+  cycle (bench `locality`). The reset handshake of the ring FIFOs sends a
+  hold bit each way, so a second close reset no longer lets the node take
+  packets that the delayed FIFO reset then loses (A-3, bench
+  `reset_pairs`).
+- **Scan ports timed by mode** (`doc/specification.rst`, Scan): 4,000 ps
+  outside in `shift`, and in `func` and `bist` hold at the launch edge with
+  setup moved out by a 12-cycle multicycle path. The proof that no
+  register follows `scan_in` with `scan_en` low is
+  `scripts/scan_isolation.py`. The flow gives these paths the whole core
+  cycle, and the scan feeds are gone.
+- **Timing ECO at its cause** (`runs/r21_incremental_eco.rst`): the repair
+  estimates only the nets that it changes and keeps every other net's
+  extracted parasitics, only the changed nets and their neighbours are
+  routed again, and the margins are 3 ps of hold and 10% of slew, measured
+  on how far the ECO's own route moves the rest. Each input pin still over
+  its slew limit after the repair gets a buffer halfway along its wire
+  (`runs/r22_slew_mend.rst`).
+- **Own checks.** The hand-off model check in `make views`, flat functional
+  timing with and without the drop, scan isolation, the four-state reset
+  check in both release orders (also in CI), the counters' saturation and
+  the spine's directed test (both in CI).
+- **Documents.** The interface's reset windows as bounds in cycles of both
+  clocks, the start of a command, and the gaps that a reader had to guess.
+
+| Figure | Release 1.1 (R20, S31, D6) | Release 1.2 (R23, S35, D7) |
+|---|---|---|
+| Top cells | 36,015 | 35,322 |
+| Top cell area | 5,730.9 um2 | 6,011.2 um2 |
+| Top virus power | 187.62 mW | 189.31 mW |
+| Top leakage at TT | 0.0619 mW | 0.0599 mW |
+| Top hold buffers, of which feed only scan data | 6,867, 5,856 | 2,455, 2,303 |
+| Hold buffers that first appear in the top's ECO | 4,043 | 6 (its log reports 1) |
+| Setup at the top, SS | +1.2 ps (a scan path) | +30.8 ps |
+| Hold at the top, FF | +1.8 ps | +5.0 ps |
+| Worst functional setup, flat | +33.5 ps | +30.8 ps |
+| Worst functional setup with the drop at 1.25x | +3.1 ps | +6.1 ps |
+| Worst setup between the levels with the drop | +0.2 ps (a scan path) | +15.5 ps |
+| Lookup rate, identical streams, repeat probability 1/8 | 0.9729 | 0.9988 |
+
+The flow's recovery shows on release 1.1's logic: the build of runs T21 to
+R22 on release 1.1's RTL with release 1.2's flow has 32,150 cells and
+5,434.2 um2 (`runs/r22_slew_mend.rst`). The request pools then add about
+3,700 cells and 600 um2 at placement (T22 against T21) and 1.7 mW of virus
+power, so release 1.2 stays under release 1.1's cell count but not under
+its area or power. Figures of release 1.1 come from its records and from
+`scripts/recovery_figures.py` on its build; those of release 1.2 from the
+same script on the R23 build.
+
+## Still open
+
+- Release 1.2 needs its clean run of dea3bf3 (`make signoff
+  RECORD=--record`, both release runs, `make views`).
+- The top's area and power are above release 1.1's, from the request pools
+  (about 600 um2 and 1.7 mW). The pools' per-bank request detectors and age
+  bits are the place to look.
+- Control mutants 92 and 108 survive sign-off's mutant check; the bar (70%)
+  is met with 18 of 20. Mutant 92 (`rtl/lpm_bist.sv:74` in `u_pipe3`'s
+  engine) changes no top-level port while reset lasts two cycles or more
+  and the flops start at zero (`make formal`, `tests/formal/README.rst`),
+  so no test that keeps to the interface can kill it; a core reset of one
+  cycle, outside the interface, can leave the partition engines running
+  with the sequencer idle. Mutant 108 (`rtl/ctl_registers.sv:62`,
+  FRAME_ERRORS' saturation) needs 65,535 bad frames, about 1.3 ms of
+  simulation, beyond the 40 s that sign-off allows all bench runs
+  together. `tests/saturation.sh` (`make saturation`, in CI and in
+  `scripts/checks.sh`) kills it and its SEQ_ERRORS twin outside sign-off.
+- The flow times `scan_en` in one core cycle, which no sign-off mode does.
+  In C20 and at R23's global route every path short of setup started
+  there, because the repair buffer of the port's net stood 96 um from the
+  port (`runs/r23_release_run.rst`). The ECO closed them; the flow's
+  constraint or a port buffer for `scan_en` would keep them out of the way.
+- The figures through a macro rest on typical-only fakeram models with 10%
+  of derate, and the IR and power figures on the specification's macro
+  power estimates (`doc/integration.rst`).
+- The double-reset bounds of the reason-3 window in the interface are
+  derived from the RTL and held on every trial of a Verilator sweep, but
+  are not tight.
+
+## Release 1.1
 
 **Release 1.1 is commit 0eb7a2b.** A script in a clean clone of that
 commit, beside the locked limits and with an empty build folder, ran
@@ -86,108 +162,17 @@ release runs, each into its own folder, then `make views`:
     SIGNOFF PASS lpm_pipe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults            (L10)
     SIGNOFF PASS celaeno_lpm: 30 passed; not applicable: frozen, antenna, rebuilt, faults             (L11)
 
-`lock` passed in all four runs, and `record` in both release runs. Every own
-check passed on the same build (D6). `make views` (exit code 0) built every
-hand-off view of both levels and read each back; the partition's read-back
-gave S30's setup and hold, and the top's gave S31's hold (+1.8 ps at FF)
-but read setup -19.0 ps at `scan_out[9]`, where S31 reads +1.2 ps. The
-cause lay in the view script: `write_timing_model` adds the load that the
-constraints set on an output port (10 fF) to every index of that output's
-arcs, so the models' outputs were late by the delay of 10 fF (19 ps on the
-partition's `scan_out[1]` at SS), pessimistic for setup and optimistic for
-hold at the level above. The partition abstract that the top is built and
-signed off with is written without that load and was not affected.
-Commit 5e8bc26 writes the models with no output load; its `make views` on
-the same build (exit code 0) changed only the four Liberty models, and its
-read-backs give the sign-offs' figures at both levels: +5.7 ps and +8.3 ps
-in the partition, setup +1.2 ps at `scan_out[9]` and hold +1.8 ps at the
-top. Those are the release's hand-off views. Every stage repeated the
-stage-by-stage build of 57cf528 (runs P16 to R19) to the figure, and the
-routed top's picture is the same file. The records are in
-`runs/r20_release_run.rst`.
+Every own check passed on the same build (D6). The release's hand-off
+views are those of `make views` of commit 5e8bc26 on that build: the view
+script of 0eb7a2b counted the constraints' 10 fF output load twice in both
+levels' timing models, and 5e8bc26 writes them with no output load
+(`runs/r20_release_run.rst`). Its top reads setup +1.2 ps and hold +1.8 ps
+(S31), 36,015 cells and 5,730.9 um2, and 187.62 mW of virus power.
 
 Release 1.0 is commit 25f935f (`runs/r13_release_run.rst`); its layout
 misses setup under the static drop at 1.25 times the virus power by
 24.7 ps (D1), and its views' timing models have the same double-counted
 output load.
-
-## After release 1.1
-
-Main holds changes towards release 1.2 that no release run has made yet:
-
-- the scan data ports are timed by mode (`doc/specification.rst`, Scan):
-  4,000 ps outside in `shift`, and in `func` and `bist` only their hold,
-  with a setup exception from `scan_in` and to `scan_out` whose proof is
-  `scripts/scan_isolation.py` (run K2 on release 1.1's netlists: no
-  register follows `scan_in` with `scan_en` low). The flow gives these
-  paths the whole core cycle, and the scan feeds are gone;
-- the top's timing ECO estimates the nets that it changes from placement
-  and keeps every other net's extracted parasitics, routes only what it
-  changed, and keeps 3 ps of hold margin and 10% of slew margin in place of
-  18 ps and 25%, derived from how far its own route moved release 1.1's
-  routes (trial E1: hold of the 9,160 endpoints under 30 ps moved by at
-  most 1.06 ps for all but two, slew by a ratio of at most 1.066). On
-  release 1.1's routes it added 25 hold buffers where the release's ECO
-  added 4,043. The incremental route still met DRT-1231 there and then
-  ended with 428 violations, so the ECO falls back to routing the whole
-  top as before when that happens (`runs/r21_incremental_eco.rst`);
-- the branch trim keeps 20 ps of setup out of a partition in place of
-  1 ps, since functional paths bind there now;
-- a build of the top on this flow (runs T20, C18, R21, with 30% of slew
-  margin before routing) has 32,092 cells and 5,420.1 um2 against 36,015
-  and 5,730.9 um2, setup +26.7 ps and hold +5.0 ps in the flow's own
-  timing. Its ECO added 43 hold buffers, and its incremental route ended
-  clean after one more DRT-1231. It misses the slew limit at one partition
-  pin (`u_pipe3/scan_in[1]`, 113.7 ps against 100 ps), which release 1.1's
-  40% margin met, so the flow keeps 40% and release 1.2 needs the top built
-  again (`runs/r21_incremental_eco.rst`). Its sign-off S33 reads 187.24 mW
-  (release 1.1: 187.62 mW), setup +26.7 ps and hold +4.9 ps, and fails on
-  that pin and on `crossings`, which takes the 16 `scan_in` ports into the
-  partitions as unclocked under the full setup false path;
-- an own check compares the hand-off models with the abstract and the
-  read-backs with sign-off, and the shift view's constraints resolve their
-  budgets with the clock gates' test pins held at 0 (6.3 ps of setup in
-  the partition's shift read-back);
-- `scripts/recovery_figures.py` and `scripts/flat_functional.tcl` give the
-  area, power and functional timing figures of a build. On release 1.1,
-  5,856 of the top's 6,867 hold buffers feed only scan data, and the worst
-  functional setup reads +33.5 ps flat and +3.1 ps with the drop, against
-  +9.2 ps and +0.2 ps over all paths.
-
-Still open at release 1.1:
-
-- no own check compared the views' timing models with the partition
-  abstract or with sign-off (closed on main by `scripts/views_check.py`);
-- the margins under the drop are thin and come from one place: the scan
-  wires of about 290 um between the south edge and `u_pipe2` bound setup
-  into that partition (+0.2 ps with the drop, D6) and out of it (+1.2 ps,
-  S31). The partition's three hold buffers on each scan input (about 90 ps
-  at SS) are part of it. A re-route can move these figures by a few ps;
-  the next step is at the wire (a retiming flop or a shorter route), not
-  more clock skew. These are scan shift paths, which main times in `shift` alone;
-  the worst functional setup with the drop is +3.1 ps inside the top;
-- at the top, control mutant 92 (`rtl/lpm_bist.sv:74` in `u_pipe3`'s
-  engine, `bist_active_q` stuck at 1 in an idle engine's end-of-run term)
-  survives the bench; the bar (70%) is met with 19 of 20. A k-induction
-  proof (`make formal`, `tests/formal/README.rst`) shows that it changes no
-  top-level port while reset lasts two cycles or more and the flops start
-  at zero, so no test that keeps to the interface can kill it. A core
-  reset of one cycle, outside the interface, can leave the partition
-  engines running with the sequencer idle, and a later BIST result can then
-  show that stray run's failure;
-- the timing ECO's slew repair took its own new nets as wires of no load
-  (closed on main: the changed nets are estimated from placement);
-- the figures through a macro rest on typical-only fakeram models with 10%
-  of derate, and the IR and power figures on the specification's macro
-  power estimates (`doc/integration.rst`).
-
-The build of runs P13 to R13 (commit 1850026) failed at the top (S19:
-setup -7.8 ps at `scan_in[10]` into `u_pipe2`, slew at 3 partition pins);
-the margins of 25f935f closed both. Closed since run S17: the difference
-between the partition's timing model and flat timing at a slow partition
-pin (46.8 ps in S17, 0.6 ps in S19), by setup and hold tables over each
-input's slew and a 100 ps slew limit on each partition input (commits
-c0b00ad, 1850026).
 
 ## RTL freeze
 
