@@ -197,7 +197,8 @@ The test command, which CI runs, is
 It runs `signoff run signoff/celaeno_lpm.toml --only lock,design,bench,mutants,coverage`,
 the partition's flow through placement, the early sign-off of both levels,
 `scripts/check_floorplan.py` on the placed partition, the four-state
-reset check and the spine's directed test. It takes about 10 minutes.
+reset check, the counters' saturation run and the spine's directed test.
+It takes about 11 minutes.
 
 Other targets:
 
@@ -232,7 +233,8 @@ platform of OpenROAD-flow-scripts is used where it lies (`$FLOW_HOME`).
 the specification, so the project holds them with its own scripts, each of
 which was seen to reject a bad input (run K1; the drop checks in
 `tests/scripts/drop_timing.sh` and `tests/scripts/supply_sensitivity.sh`,
-run on the D1 build, and the four-state check in `tests/scripts/x_check.sh`).
+run on the D1 build, the four-state check in `tests/scripts/x_check.sh`
+and the saturation run in `tests/scripts/saturation.sh`).
 
 | Check | Script | Target |
 |---|---|---|
