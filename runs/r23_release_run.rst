@@ -163,4 +163,11 @@ read::
 
     SIGNOFF PASS lpm_pipe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The top's release run L13 had not ended when this record was written.
+and the top's release run L13 (``--release``, its own out folder, 62
+minutes beside the other runs) read::
+
+    SIGNOFF PASS celaeno_lpm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make views`` was not run on this build. The clean run of dea3bf3 builds
+its own layout, and it is not the same to the cell: its tree stage C21 has
+34,010 cells where C20 has 33,997, from the same placement figures.

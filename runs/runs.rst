@@ -1405,3 +1405,13 @@ cells without macros. Each run has a record beside this table.
      - 0
      - SIGNOFF PASS, 29 passed
      - :doc:`r23_release_run`
+   * - L13
+     - celaeno_lpm
+     - release run on R23
+     - +30.8
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 passed
+     - :doc:`r23_release_run`

@@ -18,8 +18,8 @@ both levels (runs P19, T22, C20, R23) and both sign-offs said SIGNOFF PASS
 sensitivity, whose committed table came from release 1.1's netlists
 (`runs/r23_release_run.rst`). Commit dea3bf3 carries the table regenerated
 from S34's and S35's netlists. On the R23 build with that table, every own
-check of `scripts/checks.sh` passed (D7) and the partition's release run L12
-said SIGNOFF PASS. The release itself is one more clean run of dea3bf3.
+check of `scripts/checks.sh` passed (D7) and both release runs said
+SIGNOFF PASS (L12, L13). The release itself is one more clean run of dea3bf3.
 Every figure below comes from S34, S35 and D7 unless it names another run.
 
 **Release 1.1 is commit 0eb7a2b** (record `runs/r20_release_run.rst`,
