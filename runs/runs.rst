@@ -1415,3 +1415,63 @@ cells without macros. Each run has a record beside this table.
      - 0
      - SIGNOFF PASS, 30 passed
      - :doc:`r23_release_run`
+   * - P20
+     - lpm_pipe
+     - synthesis to final (second release run of release 1.2, dea3bf3)
+     - +5.7
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 7,195, 1,010.4
+     - :doc:`r24_release_run`
+   * - S36
+     - lpm_pipe
+     - sign-off of P20
+     - +5.6
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 passed
+     - :doc:`r24_release_run`
+   * - T23
+     - celaeno_lpm
+     - place
+     - +45.4
+     - 0
+     - +13.6 (FF)
+     - 
+     - 
+     - 31,233, 5,495.1
+     - :doc:`r24_release_run`
+   * - C21
+     - celaeno_lpm
+     - cts (13 cells more than C20 from the same inputs)
+     - -24.2
+     - -170.6
+     - +4.5 (FF)
+     - 
+     - 
+     - 34,010, 5,896.6
+     - :doc:`r24_release_run`
+   * - R24
+     - celaeno_lpm
+     - route, eco and final (the ECO's incremental route and its whole-top fallback both end at 1,282 violations)
+     - +17.2
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 1,282
+     - 35,335, 6,014.0
+     - :doc:`r24_release_run`
+   * - S37
+     - celaeno_lpm
+     - sign-off of R24, stopped after 12 checks had passed
+     - 
+     - 
+     - 
+     - 
+     - 1,282
+     - not run to its end
+     - :doc:`r24_release_run`

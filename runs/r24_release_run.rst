@@ -1,0 +1,71 @@
+R24: the second release run of release 1.2, stopped on routing violations
+=========================================================================
+
+A clean clone of commit dea3bf3 beside the locked limits, with an empty
+build folder, ran ``make signoff RECORD=--record`` from 05:08. It built runs
+P20, T23, C21 and R24. The partition repeated P19 to the figure and its
+sign-off S36 read SIGNOFF PASS (28 passed). The top did not repeat R23:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 17 17 17 17
+
+   * - Stage
+     - Cells
+     - Area (um2)
+     - Setup, SS (ps)
+     - Hold, FF (ps)
+     - Routing violations
+   * - T23 place
+     - 31,233
+     - 5,495.1
+     - +45.4
+     - +13.6
+     - 
+   * - C21 tree
+     - 34,010 (C20: 33,997)
+     - 5,896.6
+     - -24.2 (``scan_en`` only)
+     - +4.5
+     - 
+   * - R24 route
+     - 34,010
+     - 5,896.6
+     - -82.2 (``scan_en`` only)
+     - -21.7
+     - 0
+   * - R24 ECO and final
+     - 35,335
+     - 6,014.0
+     - +17.2
+     - +5.2
+     - 1,282
+
+The placement matched T22 to the figure. The tree stage, from the same
+inputs on the same thread count, added 13 cells more than C20, so the ECO
+met a layout of its own. It closed the 175 endpoints short of setup on the
+extracted routes, added 6 hold buffers, placed the slew mend's buffer
+before ``u_pipe3/scan_in[3]`` as in R23, and changed 26 cells with 142 Vt
+swaps in place. Its incremental route (1,184 nets) then stopped at 1,282
+violations, and the fallback that routes the whole top again from new
+guides, in the same session, stopped at exactly the same count::
+
+    [WARNING FLW-0042] ECO: the incremental route ended with 1282 violations
+    [WARNING FLW-0038] ECO: the incremental route failed; the wires of all 37615 routed nets destroyed and their access points cleared, to be routed again from new guides
+    ...
+    [INFO DRT-0199]   Number of violations = 1282.
+
+The violations are 572 shorts, 508 end-of-line keep-outs, 88 metal spacings
+and smaller groups, most in the densest part of the spine between x = 140
+and 200 um and y = 160 and 200 um, where the request pools are placed. Half
+of them touch a net of the incremental route's list. R23's ECO, on C20's
+tree, routed clean on its first attempt, and this fallback had not run to
+its end in any earlier run.
+
+The top's sign-off S37 was stopped after 12 of its checks had passed,
+because ``routing`` and ``drc`` could only fail on 1,282 violations, so
+the make did not reach its end and release 1.2 is not declared.
+
+That both routes end on one count suggests that the second detailed route
+of the session starts from the router's state of the first. A whole reroute
+of R24's ECO database in a session of its own tests this (below).

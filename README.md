@@ -19,8 +19,13 @@ sensitivity, whose committed table came from release 1.1's netlists
 (`runs/r23_release_run.rst`). Commit dea3bf3 carries the table regenerated
 from S34's and S35's netlists. On the R23 build with that table, every own
 check of `scripts/checks.sh` passed (D7) and both release runs said
-SIGNOFF PASS (L12, L13). The release itself is one more clean run of dea3bf3.
-Every figure below comes from S34, S35 and D7 unless it names another run.
+SIGNOFF PASS (L12, L13). The clean run of dea3bf3 that was to be the
+release (runs P20 to R24, `runs/r24_release_run.rst`) did not repeat R23's
+tree, and on its own layout the top's timing ECO ended with 1,282 routing
+violations in the incremental route and again in its fallback that routes
+the whole top in the same session. The partition signed off again (S36);
+the top's sign-off was stopped. Every figure below comes from S34, S35 and
+D7 unless it names another run.
 
 **Release 1.1 is commit 0eb7a2b** (record `runs/r20_release_run.rst`,
 section Release 1.1 below).
@@ -122,8 +127,14 @@ same script on the R23 build.
 
 ## Still open
 
-- Release 1.2 needs its clean run of dea3bf3 (`make signoff
-  RECORD=--record`, both release runs, `make views`).
+- Release 1.2 needs one clean run that ends with exit code 0, then both
+  release runs and `make views`. The run of dea3bf3 stopped on the timing
+  ECO's routing violations (`runs/r24_release_run.rst`). The ECO's
+  fallback routes the whole top in the session that has just routed it
+  incrementally, and both routes ended on the same 1,282 violations.
+- The flow does not repeat its top's layout cell for cell between two
+  clean runs of the same inputs: C21 has 34,010 cells where C20 has
+  33,997, from the same placement figures.
 - The top's area and power are above release 1.1's, from the request pools
   (about 600 um2 and 1.7 mW). The pools' per-bank request detectors and age
   bits are the place to look.
