@@ -219,7 +219,7 @@ HASH_cts := $(call digest,$(HASH_place),$(OPENROAD_COMMON) $(CTS_TCL) flow/scrip
   flow/scripts/report.tcl $(CTS_INPUTS))
 HASH_wires := $(call digest,$(HASH_cts),$(OPENROAD_COMMON) flow/scripts/route.tcl flow/scripts/report.tcl)
 HASH_eco := $(call digest,$(HASH_wires),$(OPENROAD_COMMON) flow/scripts/extract.tcl $(sort flow/scripts/eco.tcl $(ECO_TCL)) \
-  flow/scripts/report.tcl)
+  flow/scripts/report.tcl $(wildcard flow/$(LEVEL)/eco_reroute.tcl))
 HASH_route := $(call digest,$(HASH_eco),$(OPENROAD_COMMON) $(sort flow/scripts/final.tcl $(FINAL_TCL)) $(FINAL_INPUTS) flow/scripts/supplies.tcl \
   flow/scripts/clock_tree.tcl flow/scripts/report.tcl flow/scripts/stream.py flow/scripts/image.tcl)
 

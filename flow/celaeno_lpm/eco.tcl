@@ -142,6 +142,10 @@ proc detailed_placement {args} {
 # DRT-1231 at u_spine.g_pipe[0].u_fifo.entry_suffix[4]_reg/SE, and after that cell's nets
 # were ripped up it ended with 428 violations in the dense middle of the spine.
 rename detailed_route detailed_route_once
+# The whole top is routed again in an openroad session of its own. A second
+# detailed_route in the session that has just routed incrementally starts from the
+# router's state of the first: in run R24 both ended on the same 1,282 violations, where
+# a session of its own routed the same database clean.
 proc detailed_route_whole {args} {
   set block [ord::get_db_block]
   set count 0
@@ -154,10 +158,26 @@ proc detailed_route_whole {args} {
   foreach iterm [$block getITerms] {
     $iterm clearPrefAccessPoints
   }
-  utl::warn FLW 38 "ECO: the incremental route failed; the wires of all $count routed nets destroyed and their access points cleared, to be routed again from new guides"
-  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
-  global_route -congestion_report_file [file join $::reports 6_3_eco_congestion_full.rpt] -verbose
-  detailed_route_once {*}$args
+  utl::warn FLW 38 "ECO: the incremental route failed; the wires of all $count routed nets destroyed, to be routed again from new guides in a session of its own"
+  set unrouted [file join $::out 6_3_eco_unrouted.odb]
+  set ::eco_whole_db [file join $::out 6_3_eco_whole.odb]
+  write_db $unrouted
+  set ::env(ECO_REROUTE_IN) $unrouted
+  set ::env(ECO_REROUTE_OUT) $::eco_whole_db
+  set ::env(ECO_REROUTE_DRC) [lindex $args [expr {[lsearch $args -output_drc] + 1}]]
+  exec openroad -no_init -no_splash -exit -threads [ord::thread_count] flow/celaeno_lpm/eco_reroute.tcl \
+    > [file join $::env(LOG_DIR) 6_3_eco_whole.log] 2>@1
+  utl::info FLW 46 "ECO: the whole top routed again in its own session, [drc_count {*}$args] violations"
+}
+
+# The stage's database is then the one that the whole route wrote.
+rename write_db write_db_session
+proc write_db {path} {
+  if {[info exists ::eco_whole_db] && [file tail $path] eq "6_3_eco.odb"} {
+    file copy -force $::eco_whole_db $path
+  } else {
+    write_db_session $path
+  }
 }
 
 proc drc_count {args} {
