@@ -68,4 +68,34 @@ the make did not reach its end and release 1.2 is not declared.
 
 That both routes end on one count suggests that the second detailed route
 of the session starts from the router's state of the first. A whole reroute
-of R24's ECO database in a session of its own tests this (below).
+of R24's ECO database in an openroad session of its own (every signal wire
+destroyed, the flow's routing layers and 0.25 of layer adjustment, global
+route, then detailed route with 20 iterations on 12 threads) went from
+14,187 violations after the first iteration to 0 in 14 minutes::
+
+    [INFO DRT-0199]   Number of violations = 14187.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+
+So the fallback itself was at fault, not the layout. Since commit 47d514e
+the ECO writes its database without wires and routes the whole top in a
+child openroad session (``flow/celaeno_lpm/eco_reroute.tcl``), whose
+database the stage then keeps.
+
+ECO stage again with the fallback in its own session (R25)
+----------------------------------------------------------
+
+With that commit the ECO stage ran again on R24's routes in the same
+build folder. Its repair made the same changes (26 cells, 142 Vt swaps, one
+slew buffer). The incremental route met a different end this time: its
+first attempt stopped on DRT-1231 at
+``u_spine.g_bank[4].u_bank.captured_word[177]_reg/SE``, and its second
+ended at 1,282 violations again. The child session then routed the whole
+top clean::
+
+    [WARNING FLW-0042] ECO: the incremental route ended with 1282 violations
+    [WARNING FLW-0038] ECO: the incremental route failed; the wires of all 37615 routed nets destroyed, to be routed again from new guides in a session of its own
+    [INFO FLW-0046] ECO: the whole top routed again in its own session, 0 violations
+
+This is not a release run: the build folder is that of the stopped run, and
+the make restarted from the ECO stage.
