@@ -97,5 +97,7 @@ top clean::
     [WARNING FLW-0038] ECO: the incremental route failed; the wires of all 37615 routed nets destroyed, to be routed again from new guides in a session of its own
     [INFO FLW-0046] ECO: the whole top routed again in its own session, 0 violations
 
-This is not a release run: the build folder is that of the stopped run, and
-the make restarted from the ECO stage.
+The final stage then read 35,335 cells and 6,014.0 um2, setup +28.1 ps at
+SS and hold +5.2 ps at FF in the flow's timing, 0 routing violations and no
+slew or load miss. This is not a release run: the build folder is that of
+the stopped run, and the make restarted from the ECO stage.

@@ -1475,3 +1475,13 @@ cells without macros. Each run has a record beside this table.
      - 1,282
      - not run to its end
      - :doc:`r24_release_run`
+   * - R25
+     - celaeno_lpm
+     - eco and final again on R24's routes, the fallback in a child session
+     - +28.1
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - 35,335, 6,014.0
+     - :doc:`r24_release_run`

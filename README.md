@@ -24,7 +24,10 @@ release (runs P20 to R24, `runs/r24_release_run.rst`) did not repeat R23's
 tree, and on its own layout the top's timing ECO ended with 1,282 routing
 violations in the incremental route and again in its fallback that routes
 the whole top in the same session. The partition signed off again (S36);
-the top's sign-off was stopped. Every figure below comes from S34, S35 and
+the top's sign-off was stopped. Routed in a session of its own, the same
+database came out clean, and since commit 47d514e the fallback runs so: the
+ECO stage run again on R24's routes ended with 0 violations (R25, +28.1 ps
+and +5.2 ps in the flow's timing). Every figure below comes from S34, S35 and
 D7 unless it names another run.
 
 **Release 1.1 is commit 0eb7a2b** (record `runs/r20_release_run.rst`,
@@ -129,9 +132,10 @@ same script on the R23 build.
 
 - Release 1.2 needs one clean run that ends with exit code 0, then both
   release runs and `make views`. The run of dea3bf3 stopped on the timing
-  ECO's routing violations (`runs/r24_release_run.rst`). The ECO's
-  fallback routes the whole top in the session that has just routed it
-  incrementally, and both routes ended on the same 1,282 violations.
+  ECO's routing violations (`runs/r24_release_run.rst`): its fallback
+  routed the whole top in the session that had just routed it
+  incrementally, and both routes ended on the same 1,282 violations. The
+  fallback now routes in a child session (commit 47d514e, run R25).
 - The flow does not repeat its top's layout cell for cell between two
   clean runs of the same inputs: C21 has 34,010 cells where C20 has
   33,997, from the same placement figures.
