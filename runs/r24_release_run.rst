@@ -101,3 +101,12 @@ The final stage then read 35,335 cells and 6,014.0 um2, setup +28.1 ps at
 SS and hold +5.2 ps at FF in the flow's timing, 0 routing violations and no
 slew or load miss. This is not a release run: the build folder is that of
 the stopped run, and the make restarted from the ECO stage.
+
+The top's sign-off of R25 (S38, its own out folder, without ``--record``)
+passed 29 checks, ``routing``, ``drc``, ``lvs``, ``slack``, ``electrical``
+and ``ir`` among them: setup +28.1 ps, hold +5.2 ps, 189.29 mW, 0.945% of IR
+drop, 42.7 ps of clock slew. It failed only ``record``, because that clone's
+``runs/signoff.csv`` still held release 1.1's figures (cell area 5,730.9
+against 6,014.0 um2, setup +1.2 ps against +28.1 ps, and five more)::
+
+    SIGNOFF FAIL celaeno_lpm (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults

@@ -1485,3 +1485,13 @@ cells without macros. Each run has a record beside this table.
      - 0
      - 35,335, 6,014.0
      - :doc:`r24_release_run`
+   * - S38
+     - celaeno_lpm
+     - sign-off of R25 (not a release run)
+     - +28.1
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - 29 passed, ``record`` fails on release 1.1's recorded figures; 189.29 mW
+     - :doc:`r24_release_run`

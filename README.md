@@ -26,8 +26,9 @@ violations in the incremental route and again in its fallback that routes
 the whole top in the same session. The partition signed off again (S36);
 the top's sign-off was stopped. Routed in a session of its own, the same
 database came out clean, and since commit 47d514e the fallback runs so: the
-ECO stage run again on R24's routes ended with 0 violations (R25, +28.1 ps
-and +5.2 ps in the flow's timing). Every figure below comes from S34, S35 and
+ECO stage run again on R24's routes ended with 0 violations (R25), and its
+sign-off S38 passed every check but `record`, which read release 1.1's
+figures in that clone (setup +28.1 ps, hold +5.2 ps, 189.29 mW). Every figure below comes from S34, S35 and
 D7 unless it names another run.
 
 **Release 1.1 is commit 0eb7a2b** (record `runs/r20_release_run.rst`,
